@@ -1,0 +1,595 @@
+Interface
+=========
+
+This document gives everything that is seen at the ports and registers of
+``mmp_shard`` and ``mmp_top``. Bit fields are given LSB first as ``[msb:lsb]``.
+All ``clk`` ports are sampled on the rising edge of ``clk``. A transfer takes
+place on an edge where both valid and ready are high. A valid, once raised,
+is held with its data stable until the transfer. Cycle counts are in ``clk``
+cycles unless stated otherwise.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - description
+   * - ``clk``
+     - both
+     - core clock, 1.1 GHz (0.909 ns); 100 MHz in scan shift
+   * - ``rst_n``
+     - both
+     - core reset, active low. At the top it is asserted asynchronously and
+       released through a two-stage synchronizer. A shard sees it as a
+       synchronous reset.
+   * - ``aclk``
+     - top
+     - AXI clock, ``clk`` divided by two outside the block, rising edges
+       aligned with ``clk``
+   * - ``aresetn``
+     - top
+     - AXI reset, active low, asserted asynchronously and released through a
+       two-stage synchronizer on ``aclk``
+   * - ``tck``
+     - top
+     - TAP clock, 50 MHz, asynchronous to ``clk`` and ``aclk``
+
+Fill link (per shard)
+---------------------
+
+``fill_valid``, ``fill_ready`` and ``fill_data[127:0]`` carry one fill per
+transfer. ``fill_ready`` is a registered output. It is low while the core is
+in reset, while BIST is requested or running, and while either lane's firm
+update FIFO holds more than its threshold.
+
+.. list-table:: ``fill_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - ``[31:0]``
+     - timestamp
+     - fill time in ticks, unsigned, wraps
+   * - ``[47:32]``
+     - quantity
+     - filled quantity, unsigned
+   * - ``[48]``
+     - party 0 present
+     - the resting maker is protected by this fill
+   * - ``[56:49]``
+     - party 0 class slot
+     - maker-class slot of the resting maker
+   * - ``[72:57]``
+     - party 0 quoted size
+     - the resting maker's quoted size, unsigned
+   * - ``[87:73]``
+     - party 0 quoted delta
+     - option delta of the resting quote, signed two's complement, scaled by
+       2\ :sup:`14`
+   * - ``[88]``
+     - party 1 present
+     - the aggressor is a quoting maker
+   * - ``[96:89]``
+     - party 1 class slot
+     -
+   * - ``[112:97]``
+     - party 1 quoted size
+     -
+   * - ``[127:113]``
+     - party 1 quoted delta
+     -
+
+Verdict link (per shard)
+------------------------
+
+Every accepted fill returns exactly one verdict, in fill order, on
+``verdict_valid`` and ``verdict_data[15:0]``. There is no ready. The verdict
+appears at most 6 cycles after the edge at which the fill was accepted when
+the pipeline does not stall, and at most 8 in all cases without contention
+from other fills (top port to top port, the top adds no register).
+
+.. list-table:: ``verdict_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[4:0]``
+     - party 0 result
+   * - ``[9:5]``
+     - party 1 result
+   * - ``[15:10]``
+     - fill sequence number, the count of fills accepted since reset, modulo 64
+
+.. list-table:: party result
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - present
+     - the party's present bit was set in the fill
+   * - 1
+     - protected
+     - the class slot was enabled when the fill was counted
+   * - 2
+     - fenced
+     - the fill was fenced (see `Fencing`_); nothing was counted
+   * - 3
+     - tripped
+     - this fill's update tripped the class or the group level
+   * - 4
+     - unarmed
+     - the fill was counted while the slot's class or group level was still
+       tripped (purge accepted, no re-arm yet), so it could not trip that level
+
+A result with present = 0 is all zeros. A present party whose slot is not
+enabled returns 5'b00001. A fenced party has tripped and unarmed clear.
+
+Purge link (per shard)
+----------------------
+
+``purge_valid``, ``purge_ready`` and ``purge_data[47:0]``. One purge message
+names one maker-class slot. A slot has at most one purge pending. A purge
+raised for a slot that already has one pending is merged into it. The order of
+purges among pending slots is free.
+
+.. list-table:: ``purge_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - maker-class slot
+   * - ``[16:8]``
+     - firm slot of that class slot (class table, at the time of the purge)
+   * - ``[18:17]``
+     - level that raised the purge: 1 class, 2 group, 3 firm (the first
+       cause, when causes merge)
+   * - ``[47:19]``
+     - purge sequence number, the count of purges accepted since reset,
+       modulo 2\ :sup:`29`
+
+``purge_valid`` is low while the core is in reset and while BIST runs.
+
+Firm streams (shard to top)
+---------------------------
+
+Each lane L (0 and 1) has ``firm_upd_valid[L]``, ``firm_upd_ready[L]`` and
+``firm_upd_data[92*L+91:92*L]``. Lane 0 carries party 0 and lane 1 party 1,
+at both values of ``LANES``. Every fill party that is counted at the group
+level sends exactly one firm update, in fill order per lane.
+
+.. list-table:: firm update
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[8:0]``
+     - firm slot
+   * - ``[12:9]``
+     - profile
+   * - ``[44:13]``
+     - timestamp
+   * - ``[60:45]``
+     - quantity
+   * - ``[91:61]``
+     - delta contribution, quantity times quoted delta, signed
+
+Firm purge (top to shard)
+-------------------------
+
+``firm_purge_valid``, ``firm_purge_ready`` and ``firm_purge_data[74:0]``. A
+firm trip sends the firm's 256-bit group bitmap to every shard as four chunks,
+0 to 3 in order.
+
+.. list-table:: firm purge
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:0]``
+     - group bitmap chunk, bit i names group slot 64 x chunk + i
+   * - ``[65:64]``
+     - chunk index
+   * - ``[74:66]``
+     - firm slot
+
+Configuration bus (top to shard, on ``clk``)
+--------------------------------------------
+
+``cfg_req_valid``, ``cfg_req_ready``, ``cfg_req_write``,
+``cfg_req_addr[15:0]`` (byte address, bits 1:0 ignored), ``cfg_req_wdata[31:0]``;
+``cfg_rsp_valid``, ``cfg_rsp_rdata[31:0]``, ``cfg_rsp_error``. A shard takes
+one request at a time and answers each request with exactly one response, a
+one-cycle ``cfg_rsp_valid`` pulse, after at least one cycle. ``cfg_req_ready``
+is low from the request until the response, in reset, and while BIST is
+requested or running. ``cfg_rsp_rdata`` is zero for writes.
+
+BIST and test ports (shard)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``bist_start``
+     - in
+     - BIST requested (level, from the top's controller)
+   * - ``bist_idle``
+     - out
+     - the shard holds no fill, firm update, purge or configuration access
+   * - ``bist_run``
+     - in
+     - all five controllers switch their collars and run March C-
+   * - ``bist_done``
+     - out
+     - every collar of the shard has finished
+   * - ``bist_fail``
+     - out
+     - some collar of the shard has failed
+   * - ``bist_shift``, ``bist_sdi``, ``bist_sdo``
+     - in, in, out
+     - result chain, shifted one bit per ``clk`` while ``bist_shift`` is high
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test mode and scan enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - the shard's four scan segments
+
+Top ports
+---------
+
+The top has the links of each shard N as ``sN_fill_*``, ``sN_verdict_*`` and
+``sN_purge_*`` with the shard's formats, ``clk``, ``rst_n``, the AXI4-Lite
+slave on ``aclk``/``aresetn``, the TAP (``tck``, ``tms``, ``tdi``, ``tdo``,
+``tdo_en``) and ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``. There is no
+``test_mode`` port: ``test_mode`` is bit 0 of the TAP's SCAN register.
+
+Function
+========
+
+Counting
+--------
+
+Each present party is looked up by its class slot in the class table:
+
+.. list-table:: class table entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - profile, 0 to 15
+   * - ``[11:4]``
+     - maker-group slot
+   * - ``[20:12]``
+     - firm slot
+   * - ``[31:21]``
+     - maker identifier, stored for software only
+
+The party's contribution is: count 1; percentage
+``p = size == 0 ? 256 : floor(min(quantity, size) * 256 / size)`` (0 to 256);
+volume ``quantity``; delta ``quantity * quoted_delta`` (signed, 31 bits).
+
+A party is counted when its slot is enabled and it is not fenced. It is then
+counted at its class entry and its group entry, and sends one firm update.
+At each level the entry is updated as follows, with t the fill's timestamp
+and W the profile's window at that level:
+
+- if the entry is invalid, or ``(t - start) mod 2^32 >= W``, a new window
+  starts: ``start = t`` and each counter takes the contribution;
+- otherwise each counter adds the contribution, saturating at its maximum
+  (delta at its signed maximum and minimum).
+
+A level trips when, after the update, count, percentage or volume is greater
+than its limit, or the absolute value of delta is greater than its limit,
+and the level's tripped flag is clear. A trip sets the flag. The fill that
+trips is itself counted at every level and sends its firm update.
+
+.. list-table:: counter entries
+   :header-rows: 1
+
+   * - level
+     - fields and widths
+   * - class (256 bits)
+     - start 32, count 32, percentage 64, volume 64, delta 64 signed
+   * - group (128 bits)
+     - start 32, count 16, percentage 16, volume 32, delta 32 signed
+   * - firm (64 bits)
+     - start 24 (timestamp bits 31:8), volume 20, delta 20 signed
+
+At the firm level the window is counted in units of 256 ticks:
+``(t[31:8] - start) mod 2^24 >= W``.
+
+Two parties of one fill are applied in party order: party 1 sees party 0's
+update when both name one entry.
+
+Every counter entry has a valid bit in flops. The core reset, a re-arm of the
+slot at that level and the end of BIST clear it. An invalid entry reads as an
+empty window.
+
+Trips, purges and re-arm
+------------------------
+
+- A class trip raises a purge for its own class slot.
+- A group trip raises a purge for every member class slot in the group's
+  membership bitmap.
+- A firm trip sends the firm's group bitmap to all four shards. A shard
+  raises a purge for each member class slot of each named group whose firm
+  slot in the class table equals the purge's firm slot. The firm's group
+  trips do not set the group tripped flags.
+- A class slot with a purge pending is fenced. The fence ends at the edge
+  at which its purge is accepted on the purge link.
+- After the purge is accepted and before a re-arm, fills naming the slot are
+  counted again at every level, but a level whose tripped flag is set does
+  not trip again (the verdict's unarmed bit).
+- A re-arm (configuration write) clears the tripped flag of one slot at one
+  level and invalidates its counter entry, so counting restarts with the next
+  fill. A re-arm while the slot's purge is pending leaves the purge pending
+  and the fence in place.
+
+Fencing
+-------
+
+A fenced party changes no counter, sends no firm update and returns
+``fenced``. For purges raised by the shard's own fills the rule is exact, in
+port cycles: a fill F naming slot c is fenced when an earlier fill tripped
+c's class level, or c's group level with c a member, and c's purge had not
+been accepted at an edge before the edge at which F was accepted. In
+particular a fill accepted at the same edge as the purge is fenced, and one
+accepted at the next edge is not.
+
+A fill one position behind a fill that trips its group sees the trip and is
+fenced (the class and group updates of a party are made in the same
+pipeline cycle).
+
+For firm purges the point at which the fence starts is free between the
+firm purge's first chunk transfer and the first cycle in which the class
+slot's purge is presented on the purge link. A fill accepted after that cycle
+and before the purge is accepted is fenced.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound without contention
+   * - fill accepted to its verdict, at the top's ports
+     - 8 cycles
+   * - firm update that trips to the last chunk of the group bitmap at all
+       four shards' firm-purge ports
+     - 16 cycles
+
+Bank conflicts
+--------------
+
+Class entries lie in two banks by slot bit 0, group entries in two banks by
+group slot bit 0, and firm entries in eight banks by firm slot bits 2:0. A
+shard accepts one fill per cycle when its two parties fall in different
+class banks and different group banks. Otherwise the fill's second party is
+issued one cycle after its first, which costs the shard one fill cycle.
+The firm banks take one update per cycle each, and the crossbar serves
+streams that meet on one bank round-robin.
+
+Order of requests that meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - both parties of one fill on one bank or one entry
+     - party 0 first, then party 1, which sees party 0's result
+   * - one entry updated in successive cycles from either lane
+     - each update sees the previous one (forwarding), exactly as if the
+       fills were applied one at a time in fill order
+   * - a configuration write of a table or profile and a fill in flight
+     - free for fills accepted between the request and its response; fills
+       accepted after the response see the new value
+   * - a purge accepted and a fill for the same slot at the same edge
+     - the fill is fenced
+   * - re-arm against a new trip of the same slot
+     - the trip made by a fill counted after the re-arm's response is kept;
+       for a fill in flight during the re-arm the order is free
+   * - a firm purge and a group purge of one group
+     - purges merge per class slot; each member slot is purged once while
+       its purge is pending, and the level field is the first cause's
+   * - a configuration read of a table entry being written by another
+       access
+     - accesses are taken one at a time, so this cannot occur
+   * - a read of an SRAM entry in the cycle it is written
+     - does not occur at the SRAM pins; the pipeline forwards the new value
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+     - what the rest sees
+   * - ``rst_n``
+     - clears every ``clk`` register: pipelines, FIFOs, fences, tripped
+       flags, slot enables, counter valid bits, profiles, BIST state, and
+       ``test_mode`` and the TAP's BIST start bit (asynchronously). SRAM
+       contents are kept but every slot is unprotected until enabled again.
+     - ``fill_ready``, ``purge_valid``, ``verdict_valid``,
+       ``firm_upd_valid`` and ``cfg_req_ready`` are low. AXI accesses that
+       are outstanding or arrive during the reset complete with SLVERR. The
+       first access after the release is served normally.
+   * - ``aresetn``
+     - clears the AXI slave and its side of the bridge
+     - AXI ready outputs are low. A configuration access already passed to
+       the ``clk`` side completes there and its response is dropped, because
+       its tag no longer matches. Fills, verdicts and purges go on.
+   * - Test-Logic-Reset (TMS high for five ``tck`` edges)
+     - resets the TAP to IDCODE and clears ``test_mode`` and the BIST start
+       bit
+     - nothing else
+
+AXI4-Lite slave
+===============
+
+32-bit data, 20-bit byte addresses, on ``aclk``. Only full-word writes are
+taken: a write with ``axi_wstrb`` other than 4'b1111 writes nothing and
+returns SLVERR. ``axi_awprot`` and ``axi_arprot`` are accepted and not used.
+A write to a read-only register and a read of a write-only register return
+SLVERR. An address that maps to nothing returns DECERR. While the core is in
+reset or BIST is requested or running, every access returns SLVERR. One
+access is in progress at a time; a write and a read that arrive together are
+taken write first.
+
+.. list-table:: address map
+   :header-rows: 1
+
+   * - address
+     - target
+   * - ``0x00000`` to ``0x3FFFF``
+     - shard N = address bits 17:16, at shard address bits 15:0
+   * - ``0x40000`` to ``0x4FFFF``
+     - top registers
+   * - others
+     - DECERR
+
+.. list-table:: shard registers
+   :header-rows: 1
+
+   * - offset
+     - access
+     - register
+   * - ``0x0000 + 4*c``
+     - RW
+     - class table entry of slot c (0 to 255), written to both copies
+   * - ``0x0400 + 4*w``
+     - RW
+     - slot enables, bit i of word w (0 to 7) is slot 32w + i
+   * - ``0x0800 + 0x40*p + 4*k``
+     - RW
+     - profile p: k = 0 class window, 1 class count limit, 2 class percentage
+       limit, 3 class volume limit, 4 class delta limit, 8 group window,
+       9 group count limit (16 bits), 10 group percentage limit (16 bits),
+       11 group volume limit, 12 group delta limit; other k are unmapped
+   * - ``0x1000``
+     - W
+     - class re-arm, slot in bits 7:0
+   * - ``0x1004``
+     - W
+     - group re-arm, group slot in bits 7:0
+   * - ``0x1100 + 4*w``
+     - R
+     - purge pending (fence) bitmap, 8 words
+   * - ``0x1120 + 4*w``
+     - R
+     - class tripped flags, 8 words
+   * - ``0x1140 + 4*w``
+     - R
+     - group tripped flags, 8 words
+   * - ``0x1200``
+     - R
+     - accepted fill count, 32 bits, wraps
+   * - ``0x2000 + 0x20*g + 4*w``
+     - RW
+     - membership of group g, bit i of word w is class slot 32w + i
+
+.. list-table:: top registers
+   :header-rows: 1
+
+   * - offset
+     - access
+     - register
+   * - ``0x0000 + 0x10*p + 4*k``
+     - RW
+     - firm profile p: k = 0 window (16 bits, in units of 256 ticks),
+       1 volume limit (20 bits), 2 delta limit (20 bits)
+   * - ``0x1000``
+     - W
+     - firm re-arm, firm slot in bits 8:0
+   * - ``0x1100 + 4*w``
+     - R
+     - firm tripped flags, 16 words
+   * - ``0x8000 + 0x20*f + 4*w``
+     - RW
+     - group bitmap of firm f (0 to 511), bit i of word w is group slot
+       32w + i
+
+Unused high bits of a register read as zero and are ignored on write.
+After BIST the class tables, membership tables and firm group bitmaps hold
+the March C- background and must be written again, and every slot enable is
+clear.
+
+Test access port
+================
+
+IEEE 1149.1 TAP with a 4-bit instruction register, reset by TMS only.
+``tdo`` changes on the falling edge of ``tck``. ``tdo_en`` is high in
+Shift-IR and Shift-DR. The instruction register captures 4'b0001.
+
+.. list-table:: instructions
+   :header-rows: 1
+
+   * - code
+     - name
+     - data register
+     - length
+   * - ``4'b0001``
+     - IDCODE (after Test-Logic-Reset)
+     - ``32'h1D4D_0001``
+     - 32
+   * - ``4'b1000``
+     - BIST
+     - start, done, fail and the per-macro results
+     - 758
+   * - ``4'b1001``
+     - SCAN
+     - ``test_mode``
+     - 1
+   * - ``4'b1111`` and every other code
+     - BYPASS
+     - one bit, captures 0
+     - 1
+
+The BIST register captures ``{results[755:0], fail, done}`` (``done`` in bit
+0, shifted out first). Update-DR loads bit 0 of the shifted value into the
+start bit. A rising start bit starts BIST. The block returns to function
+when the start bit is cleared. Each macro's result is 9 bits, ``{fail,
+first failing address[7:0]}`` (address zero-extended), and the results are
+ordered top macros first, then shard 0 to shard 3, each in the order of the
+macro table below. The SCAN register's Update-DR loads ``test_mode``.
+
+BIST
+====
+
+A rising start bit raises ``bist_start`` to all shards. Each shard stops
+taking fills and configuration requests at once and lets its firm updates,
+firm purges and purges drain. When every shard reports ``bist_idle`` and the
+top holds no firm update, firm purge or configuration access, the top raises
+``bist_run`` and all 84 collars run March C- together:
+up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); down(r0). A collar
+records whether any read mismatched and the first failing address. When
+every collar is done the results are shifted into the top's result register
+and ``done`` is set. The counter valid bits, tripped flags and slot enables
+are then clear.
+
+.. list-table:: macro order in the result register
+   :header-rows: 1
+
+   * - level
+     - order
+   * - top
+     - firm banks 0 to 7, firm membership 0 to 3
+   * - shard
+     - class banks (bank 0 words 0 to 3, bank 1 words 0 to 3), group banks
+       (bank 0 words 0 to 1, bank 1 words 0 to 1), class table copies 0 and
+       1, membership 0 to 3
