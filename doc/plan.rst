@@ -76,7 +76,8 @@ synchronizer and distribution register on ``aclk``.
 The TAP is reset by TMS only. ``test_mode`` (the SCAN register) and the BIST
 start bit are the TAP flops that control core logic, and both are cleared
 asynchronously by the raw ``rst_n`` as well as by Test-Logic-Reset, so the
-block is functional after a system reset with TCK stopped. ``test_mode``
+block is functional after a system reset with TCK stopped. The ``tdo_en``
+flop is cleared the same way, so the TDO driver is off until TCK runs. ``test_mode``
 leaves the TAP through ``u_tap/u_test_mode_buf``, on whose output the
 test-mode constraints put case analysis.
 

@@ -20,91 +20,106 @@ module bist_march #(
 
   localparam int GROUP_WIDTH = 16;
   localparam int GROUPS = (DATA_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+  localparam int PADDED_WIDTH = GROUPS * GROUP_WIDTH;
   localparam logic [ADDR_WIDTH-1:0] LAST_ADDR = '1;
-  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam logic [ADDR_WIDTH-1:0] NEXT_TO_LAST = LAST_ADDR - 1'b1;
+  localparam logic [ADDR_WIDTH-1:0] ADDR_ONE = 1;
 
-  logic                  run_seen;
+  logic                  run_request;
   logic                  start;
   logic                  running;
-  logic [2:0]            element;
+  logic [5:0]            element;
   logic                  phase;
   logic [ADDR_WIDTH-1:0] addr;
+  logic                  at_end;
 
   logic                  two_ops;
   logic                  descending;
+  logic [ADDR_WIDTH-1:0] addr_toggle;
   logic                  write_bit;
   logic                  expect_bit;
   logic                  step_addr;
   logic                  element_end;
   logic                  finish;
-  logic [2:0]            next_element;
   logic [1:0]            drain;
 
   logic                  check_valid;
   logic                  check_expect;
   logic [ADDR_WIDTH-1:0] check_addr;
-  logic [GROUPS*GROUP_WIDTH-1:0] difference;
+  logic [PADDED_WIDTH-1:0] difference;
   logic [GROUPS-1:0]     group_mismatch;
   logic [GROUPS-1:0]     group_fail;
   logic [ADDR_WIDTH-1:0] group_addr;
   logic                  mismatch;
   logic [ADDR_WIDTH-1:0] fail_addr;
 
-  // run edge
+  // run edge, registered twice so the wide mux select stays off the sequencer paths
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      run_seen <= 1'b0;
-    else
-      run_seen <= bist_run;
+    if (!rst_n) begin
+      run_request <= 1'b0;
+      test_active <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      run_request <= bist_run;
+      test_active <= run_request;
+      start <= run_request & ~test_active;
+    end
   end
 
-  assign start = bist_run & ~run_seen;
-  assign test_active = run_seen;
-
-  // element decode: 0 up w0, 1 up r0w1, 2 up r1w0, 3 down r0w1, 4 down r1w0, 5 down r0
-  assign two_ops = (element != 3'd0) & (element != LAST_ELEMENT);
-  assign descending = element >= 3'd3;
-  assign write_bit = (element == 3'd1) | (element == 3'd3);
-  assign expect_bit = (element == 3'd2) | (element == 3'd4);
+  // one-hot elements: 0 up w0, 1 up r0w1, 2 up r1w0, 3 down r0w1, 4 down r1w0, 5 down r0
+  assign write_bit = element[1] | element[3];
+  assign expect_bit = element[2] | element[4];
   assign step_addr = ~two_ops | phase;
-  assign element_end = step_addr & (descending ? (addr == '0) : (addr == LAST_ADDR));
-  assign finish = running & element_end & (element == LAST_ELEMENT);
-  assign next_element = element + 3'd1;
+  assign element_end = step_addr & at_end;
+  assign finish = running & element_end & element[5];
 
-  assign test_read = running & (element != 3'd0) & ~phase;
-  assign test_write = running & ((element == 3'd0) | phase);
+  // counter as toggle masks from flops alone, so the step enable never reaches a carry chain
+  assign addr_toggle[0] = 1'b1;
+
+  for (genvar i = 1; i < ADDR_WIDTH; i++) begin : g_toggle
+    assign addr_toggle[i] = &(addr[i-1:0] ^ {i{descending}});
+  end
+
+  assign test_read = running & ~element[0] & ~phase;
+  assign test_write = running & (element[0] | phase);
   assign test_addr = addr;
   assign test_wdata = {DATA_WIDTH{write_bit}};
 
-  // sequencer
+  // sequencer; two_ops, descending and at_end are registered a step ahead to keep the state loop short
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-      element <= 3'd0;
+    if (!rst_n || start) begin
+      element <= 6'b000001;
+      two_ops <= 1'b0;
+      descending <= 1'b0;
       phase <= 1'b0;
       addr <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-      element <= 3'd0;
-      phase <= 1'b0;
-      addr <= '0;
-    end else if (!bist_run || finish) begin
-      running <= 1'b0;
+      at_end <= 1'b0;
     end else if (running) begin
       if (!step_addr) begin
         phase <= 1'b1;
       end else begin
         phase <= 1'b0;
         if (element_end) begin
-          element <= next_element;
-          addr <= (next_element >= 3'd3) ? LAST_ADDR : '0;
-        end else if (descending) begin
-          addr <= addr - 1'b1;
+          element <= {element[4:0], 1'b0};
+          two_ops <= |element[3:0];
+          descending <= |element[4:2];
+          addr <= (|element[4:2]) ? LAST_ADDR : '0;
+          at_end <= 1'b0;
         end else begin
-          addr <= addr + 1'b1;
+          addr <= addr ^ addr_toggle;
+          at_end <= addr == (descending ? ADDR_ONE : NEXT_TO_LAST);
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else if (start)
+      running <= 1'b1;
+    else if (!run_request || finish)
+      running <= 1'b0;
   end
 
   // compare, first stage at the macro output
@@ -121,7 +136,7 @@ module bist_march #(
   end
 
   // the reduction is split in two stages so the wide macros leave a full cycle after the read data
-  assign difference = GROUPS*GROUP_WIDTH'(macro_rdata ^ {DATA_WIDTH{check_expect}});
+  assign difference = PADDED_WIDTH'(macro_rdata ^ {DATA_WIDTH{check_expect}});
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     assign group_mismatch[g] = |difference[g*GROUP_WIDTH +: GROUP_WIDTH];
@@ -144,7 +159,7 @@ module bist_march #(
     if (!rst_n || start)
       drain <= 2'b00;
     else
-      drain <= {drain[0], finish & bist_run};
+      drain <= {drain[0], finish & run_request};
   end
 
   always_ff @(posedge clk) begin
