@@ -525,6 +525,11 @@ taken write first.
        32w + i
 
 Unused high bits of a register read as zero and are ignored on write.
+After the core reset every profile window and limit is zero, every slot is
+disabled and the SRAM tables hold undefined data. Software writes the
+profiles, the class table, the membership and the firm group bitmaps before
+it enables a slot, because a counted party can trip its firm, and a firm trip
+sends that firm's group bitmap as it stands.
 After BIST the class tables, membership tables and firm group bitmaps hold
 the March C- background and must be written again, and every slot enable is
 clear.
