@@ -1,0 +1,2 @@
+set_effort high
+set_opt_config -area_per_period 20 -close_reachable 1
