@@ -1,0 +1,67 @@
+DESIGN := mmp_shard
+BUILD ?= build/$(DESIGN)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+RTL_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/shard/*.sv))
+RTL_PARAMETERS ?=
+SDC_FILE := constraints/$(DESIGN)/flow.sdc
+VIEWS_SDC_FILE := constraints/$(DESIGN)/views.sdc
+
+# libraries, one set for each threshold voltage
+VT_ORDER := RVT LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+tt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz
+MACROS := fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+SS_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ss_libs,$(vt))) $(MACRO_LIBS)
+FF_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ff_libs,$(vt))) $(MACRO_LIBS)
+TT_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call tt_libs,$(vt))) $(MACRO_LIBS)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# synthesis
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# floorplan
+CORE_UTILIZATION := 62
+LINK_PIN_SPAN := 30
+CORE_WIDTH ?= 205.20
+CORE_HEIGHT ?= 205.20
+SCAN_FLOP := SDFHx1_ASAP7_75t_R
+PLAIN_FLOPS := DFFHQN*
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+MACRO_HALO := 2
+MACRO_CHANNEL := 18.36
+BANK_ROW_NORTH ?= g_bank\[0\]\.u_class
+BANK_ROW_MIDDLE ?= \.u_group
+BANK_ROW_SOUTH ?= g_bank\[1\]\.u_class
+
+# routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+PIN_LAYERS_HORIZONTAL := M4
+PIN_LAYERS_VERTICAL := M5
+
+# placement
+PLACE_DENSITY := 0.70
+THREADS := 8
