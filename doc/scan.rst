@@ -1,0 +1,219 @@
+Scan chains
+===========
+
+Prudhoe-MMP has 16 scan chains, stitched by placement after global placement at both levels. Chain
+K starts at the top port ``scan_in[K]``, runs a segment of top flops, enters shard K/4 at its
+``scan_in[K mod 4]``, runs that shard's segment K mod 4 and leaves by the shard's
+``scan_out[K mod 4]`` to the top port ``scan_out[K]``. The flows swap every flop to
+``SDFHx1_ASAP7_75t_R`` after the floorplan, with ``SE`` on ``scan_en`` and ``SI`` tied to the flop's
+own ``QN``. The scripts in this folder replace those ties with the chains. They use only the
+database (odb) and OpenROAD's commands, so they run as a hook in any session that has the placed
+design loaded.
+
+Chains
+------
+
+Each chain passes these cells, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - level
+     - clock
+   * - top segment, ``aclk`` run, where the segment holds ``aclk`` flops
+     - top
+     - ``aclk``
+   * - lockup latch ``scan_lockup_clock_K``, where the segment changes clock
+     - top
+     - ``aclk``
+   * - top segment, ``clk`` run
+     - top
+     - ``clk``
+   * - lockup latch ``scan_lockup_shard_K``, next to the shard's ``scan_in`` pin
+     - top
+     - ``clk``
+   * - shard segment K mod 4
+     - shard
+     - ``clk``
+   * - lockup latch ``scan_lockup_out_I``, next to the shard's ``scan_out[I]`` pin
+     - shard
+     - ``clk``
+
+The lockup latch is ``DLLx1_ASAP7_75t_R``, transparent while its clock is low. It is clocked by the
+clock of the flop before it, so data launched at a rising edge reaches the next flop half a cycle
+later and the skew between the two clock trees is no hold risk. A latch adds no shift cycle, so a
+chain's length is its number of flops. The scan flop has ``QN`` only and inverts at every flop,
+so a chain of odd length delivers its input inverted.
+
+Shard segments must be equal to within one flop and top segments too, so the 16 chains differ by
+at most two flops, well inside the 1% allowed.
+
+Placement order
+---------------
+
+The flops are ordered by a closed walk over square tiles of the core (spanning-tree coverage).
+Tiles of 8 um that hold flops are joined by a spanning tree, each tile is split into four quarters
+of 4 um, and the walk goes round the tree through the quarters, so consecutive quarters always
+touch. Flops inside a quarter are taken in the direction of travel. The walk passes a tile on a
+narrow corridor twice, down one side and back up the other, so an empty quarter of an occupied tile
+takes the nearest flop of its fullest sibling, and neither pass runs empty. A hop between flops of
+occupied tiles then stays within two touching tiles, 16 x 8 um, which is at most 24 um against the
+limit of 30 um. Only a bridge over empty tiles can be longer. The tree joins all occupied tiles
+before it crosses an empty one, so each island of flops hangs on one bridge of the fewest empty
+tiles. A walk of at most 2,000 flops, such as the top's ``aclk`` run, is then shortened by 2-opt,
+because a sparse run bridges many empty tiles.
+
+Global placement leaves some flops over macros. For ordering, such a flop is taken at the nearest
+macro edge inside the core, where detailed placement will move it. Macros are widened by 1 um for
+this, so that a flop in the gap between two abutting macros is moved out too.
+
+In the shard, the walk is opened at its longest hop and cut into four equal segments. The segment
+ends therefore lie where the walk puts them, not at the scan pins, and the wires from ``scan_in``
+to the first flop and from the last flop to the lockup latch can be 200 um long. They are buffered
+by the flow's repair like any other long net.
+
+In the top, each clock has its own walk. The ``aclk`` run comes first, and the ``clk`` walk is
+opened at the flop nearest the end of the ``aclk`` run, so every top segment ends on ``clk``. The
+order is cut into 16 equal pieces. Pieces are given to chains so that the sum of the distances
+from each piece's last flop to its shard's ``scan_in`` pin is small, first greedily and then by
+swapping pairs. A piece is turned round where its first flop is the nearer, unless it changes
+clock. The input of each shard ``scan_in`` pin is taken off the top port, and the buffers that
+global placement had put on that net are removed.
+
+A synchronizer's first stage (``sync_2ff`` instances, names matching ``u_*sync.stage1``) is moved
+in front of its own second stage. Its output then feeds only that flop, and no segment can end on
+it.
+
+Cells off the chains
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - flops on ``tck`` (``u_tap``, including the TAP's ``u_done_sync``)
+     - they hold the test set-up, which must not change while the chains shift
+   * - ``u_core_reset_sync`` and ``u_axi_reset_sync`` stages
+     - asynchronous reset stages; no ASAP7 scan flop has an asynchronous reset
+
+The chain map lists each of them with its reason. Any other flop that is on no chain fails the
+check.
+
+Hook
+----
+
+The hooks are sourced in a place-and-route session (see ``tools/``) that has the globally placed
+database loaded, before detailed placement:
+
+.. code-block:: tcl
+
+   global_placement ...
+   source flow/scan/stitch_shard.tcl    ;# or stitch_top.tcl at the top
+   # save the stage; resizing and detailed placement follow
+
+New lockup latches are put on the row site nearest their target with status ``PLACED``, and the
+flow's detailed placement legalizes them with everything else. Each hook prints its segments and
+writes them to the report below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``SCAN_REPORT``
+     - ``$BUILD/reports/scan_stitch.rpt``
+     - stitch report
+   * - ``SCAN_WALK_STEP_UM``
+     - 4
+     - quarter tile of the walk
+   * - ``SCAN_MAX_HOP_UM``
+     - 30
+     - hops over this are listed in the report
+   * - ``SCAN_CLOCK``
+     - ``clk``
+     - core clock port; lockups into and out of shards use it
+   * - ``SCAN_LOCKUP_CELL``
+     - ``DLLx1_ASAP7_75t_R``
+     - lockup latch
+   * - ``SCAN_SKIP_CLOCKS``
+     - ``tck``
+     - scan flops on these clocks are left off (top)
+   * - ``SCAN_SYNC_FIRST_STAGE``
+     - ``(^|\.)u_[A-Za-z0-9_]*sync\.stage1[^0-9]``
+     - synchronizer first stages (top)
+
+``stitch_run.tcl`` runs a hook outside the flow, on a copy of a placed database. With
+``SCAN_LEGALIZE=1`` it also legalizes, to measure the hops as detailed placement will leave them.
+
+Chain map and checks
+--------------------
+
+``scripts/chain_map.py`` reads a stitched DEF of the shard, or of the top together with the
+shard's DEF, and traces every chain from its ``scan_in`` port through buffers and inverters. It
+writes the chain map (a table of the chains, then every cell of every chain in order with its
+clock, place and hop, then the cells off the chains) and a summary of length and inversion per
+chain for the shift bench. Hops are Manhattan distances between cell centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the check fails on
+     - limit
+   * - a chain shorter than the longest by more than
+     - 1%
+   * - a hop between consecutive flops of a shard segment over
+     - 30 um
+   * - a clock change or partition junction without a lockup latch between the two flops
+     -
+   * - a lockup latch on another clock than the flop before it, a lockup into a shard that is not
+       in the top, or a shard segment without a lockup ahead of ``scan_out``
+     -
+   * - a segment that ends on a synchronizer's first stage
+     -
+   * - a ``scan_in`` port that reaches no scan flop, a fork or loop, a ``scan_out`` port not driven
+       by a complete chain, or a chain that enters the wrong shard pin
+     -
+   * - a flop on no chain without a reason listed above
+     -
+   * - an input it can't read
+     -
+
+Shift simulation
+----------------
+
+The bench in ``tb/scan`` flushes every chain of a netlist with ``scan_en`` at 1 and a 10 ns clock.
+Each chain gets a ``0011`` pattern (shifted by the chain number) for its length plus 16 cycles,
+then zeros with a single one, placed three cycles apart from chain to chain. From cycle L of a
+chain of length L on, every sample of ``scan_out`` must equal the input of L cycles before,
+inverted where L is odd. ``scan_in`` changes and ``scan_out`` is sampled 2 ns after the falling
+edge, when the lockup latches ahead of the outputs are open. The lengths and inversions come from
+the chain map's summary, so the simulation checks the netlist against the map.
+
+The shard bench drives ``test_mode`` directly. At the top, ``test_mode`` comes from the TAP, so the
+bench resets the TAP with TMS, loads the SCAN instruction (``1001``) and shifts a 1 into the SCAN
+register, then checks the output of ``u_tap/u_test_mode_buf`` before it starts. The netlists run
+with the platform's cell models, which have no delays. Flop and latch outputs are given 10 ps in
+the copy made for the run, because a flop behind a clock gate sees its edge a few delta cycles
+late and would otherwise take the new value of the flop before it. The top starts from random flop
+states, because its TAP leaves reset by TMS alone and stays unknown from an unknown start in a
+four-state run.
+
+Running
+-------
+
+The commands are in ``tools/scan.mk``:
+
+.. code-block:: sh
+
+   make -f tools/scan.mk scan-stitch-check        # stitch copies of both placements and check them
+   make -f tools/scan.mk scan-shift-sim           # shift the shard's and the top's netlists
+   make -f tools/scan.mk check-chains             # check stitched DEFs (SHARD_STITCHED_DEF, TOP_STITCHED_DEF)
+   make -f tools/scan.mk check-chains-selftest    # the check must fail on tests/cases/scan_chains_bad
+   make -f tools/scan.mk scan-shift-sim-selftest  # the bench must fail on a wrong chain summary
+
+Everything is written under ``build/scan``. ``SHARD_NETLIST``, ``TOP_NETLIST``, ``SHARD_CHAINS``
+and ``TOP_CHAINS`` point the simulation at other netlists, for example the final ones with a chain
+map made from the final DEFs.
