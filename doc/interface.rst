@@ -332,29 +332,43 @@ Trips, purges and re-arm
   counted again at every level, but a level whose tripped flag is set does
   not trip again (the verdict's unarmed bit).
 - A re-arm (configuration write) clears the tripped flag of one slot at one
-  level and invalidates its counter entry, so counting restarts with the next
-  fill. A re-arm while the slot's purge is pending leaves the purge pending
+  level and invalidates its counter entry, together with any update of that
+  entry still in flight, so counting restarts with the next fill that is
+  updated after the re-arm. A re-arm while the slot's purge is pending leaves the purge pending
   and the fence in place.
 
 Fencing
 -------
 
 A fenced party changes no counter, sends no firm update and returns
-``fenced``. For purges raised by the shard's own fills the rule is exact, in
-port cycles: a fill F naming slot c is fenced when an earlier fill tripped
-c's class level, or c's group level with c a member, and c's purge had not
-been accepted at an edge before the edge at which F was accepted. In
-particular a fill accepted at the same edge as the purge is fenced, and one
-accepted at the next edge is not.
+``fenced``. Party 0 of a fill counts as earlier than its party 1.
 
-A fill one position behind a fill that trips its group sees the trip and is
-fenced (the class and group updates of a party are made in the same
-pipeline cycle).
+A class trip raises the purge of its slot at the trip. A group trip raises
+the purges of its member slots at the edge of its membership read. A purge
+raised while the slot has one pending merges into it and is accepted with
+it. A purge raised at or after the edge at which the slot's pending purge is
+accepted is a new purge.
 
-For firm purges the point at which the fence starts is free between the
-firm purge's first chunk transfer and the first cycle in which the class
-slot's purge is presented on the purge link. A fill accepted after that cycle
-and before the purge is accepted is fenced.
+For purges raised by the shard's own fills the rule is exact, in port
+cycles: a fill F naming slot c is fenced when an earlier fill tripped c's
+class level, or tripped the group level of a group that has c as a member,
+and the purge that this trip raised for c was not accepted at an edge before
+the edge at which F was accepted. In particular a fill accepted at the same
+edge as the purge is fenced, and one accepted at the next edge is not,
+unless a later purge of the slot is pending. A fill one position behind a
+fill that trips its group sees the trip and is fenced, because the class and
+group updates of a party are made in the same pipeline cycle.
+
+For a firm purge the point at which the fence starts is free. A fill whose
+verdict appeared before the firm purge's first chunk transfer is not fenced
+by it. A fill accepted after the first cycle in which the slot's purge is
+presented, and before that purge is accepted, is fenced. A fill between the
+two may be either.
+
+Software keeps the class table's group slot and the membership bitmaps in
+agreement. Where they disagree, a fill behind a group trip can be fenced
+with no purge of its slot, or a slot can be purged while a fill naming it
+in flight is not fenced.
 
 Latency
 -------

@@ -167,7 +167,10 @@ through the forwarding multiplexer, the adder and the saturation back to the
 result register is one cycle, and the BIST collar multiplexers sit on the
 SRAM pins outside it. The SRAM models return X on a read of the entry being
 written, so a missing forward fails the testbench. Tripped flags are flops
-set at the end of S3, so the next update reads them live.
+set at the end of S3, so the next update reads them live. A re-arm clears the
+entry's valid bit and, at the same edge, marks the entry's results in S4 and
+in the previous-S4 register as not forwardable, so an update that read before
+the re-arm cannot pass its old count to the next one.
 
 When both parties of one fill meet on a class bank (seen in S0) or a group
 bank (seen in S1), the front (S0 and S1) holds for one cycle. Party 0 is
@@ -220,7 +223,9 @@ BIST
 A start from the TAP reaches the top's controller through a synchronizer.
 The controller raises ``bist_start`` to the shards, which stop taking fills
 and configuration requests but keep firm updates, firm purges and purges
-flowing. When all four shards report ``bist_idle`` and the top is empty too,
+flowing. ``bist_idle`` is registered from the shard's next state, so a fill
+accepted at the edge where ``bist_start`` rises is never missed. When all four
+shards report ``bist_idle`` and the top is empty too,
 the controller raises ``bist_run``, and every collar switches in the same
 cycle and runs March C-. Each wrapper holds its macro and a collar with its
 own address counter, so macros of different depths run together. The
