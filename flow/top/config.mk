@@ -1,0 +1,81 @@
+DESIGN := mmp_top
+BUILD := build/$(DESIGN)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# the shards are read as their abstract (LEF and Liberty), not as RTL
+RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RTL_PARAMETERS :=
+SDC_FILE := constraints/$(DESIGN)/flow.sdc
+SHARD_VIEWS := build/mmp_shard/views
+SHARD_LEF := $(SHARD_VIEWS)/mmp_shard.lef
+SHARD_SS_LIB := $(SHARD_VIEWS)/mmp_shard_SS.lib
+SHARD_FF_LIB := $(SHARD_VIEWS)/mmp_shard_FF.lib
+
+# libraries, first threshold first
+VT_ORDER := RVT LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+MACROS := fakeregfile_64x64 fakeram_256x128
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+SS_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(SHARD_SS_LIB)
+FF_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ff_libs,$(vt))) $(MACRO_LIBS) $(SHARD_FF_LIB)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef) $(SHARD_LEF)
+
+# synthesis
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# the test-mode SDCs put case analysis on this buffer's output, so repair must not remove it
+DONT_TOUCH_INSTANCES := *u_test_mode_buf
+
+# floorplan
+SITE := asap7sc7p5t
+EDGE_MARGIN := 4.32
+SHARD_CHANNEL := 4.32
+MACRO_HALO := 2
+
+# keep-out and spine
+KEEPOUT_SIZE := 40 30
+KEEPOUT_CHANNEL := 11.5
+SPINE_ROW_CHANNEL := 8.64
+MEMBERSHIP_PIN_CHANNEL := 10.8
+BANK_PIN_CHANNEL := 8.64
+BANK_BACK_CHANNEL := 2.16
+
+# pins
+PIN_LAYERS_HORIZONTAL := M4
+PIN_LAYERS_VERTICAL := M5
+
+# taps
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+
+# power grid
+BUMP_PITCH := 50
+BUMP_SIZE := 20
+BUMP_OFFSET := 25
+
+# scan
+SCAN_SKIP_CLOCKS := tck
+
+# routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# placement
+PLACE_DENSITY := 0.75
+THREADS := 4

@@ -1,0 +1,9 @@
+run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,commit,date
+003-shard-spine-budget,mmp_shard,placed,-0.2851,-66.7953,0.0404,,,26772,104989,111503,,
+003-shard-spine-budget,mmp_shard,placed,-0.2267,-29.7581,0.0413,,,26776,105371,111861,,
+004-shard-repair-settings,mmp_shard,placed,-0.3314,-19.7234,0.0267,,,24756,94790,100891,,
+004-shard-repair-settings,mmp_shard,placed,-0.0073,-0.0141,0.0260,,,24878,95778,101879,,
+005-shard-core-size,mmp_shard,placed,-0.0076,-0.0076,0.0296,,,24787,94626,101140,,
+011-top-placed,mmp_top,placed,-0.2714,-37.5984,,,,15803,44991,,,
+011-top-placed,mmp_top,placed,-0.2533,-1.4324,,,,15803,44991,67736,,
+011-top-placed,mmp_top,placed,-0.1651,-0.4809,0.0180,,,15669,45466,66589,,

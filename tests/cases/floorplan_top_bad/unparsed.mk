@@ -1,0 +1,3 @@
+KEEPOUT_SIZE := 40 30
+MAX_ROUTING_LAYER := M7
+keepout: 40x30
