@@ -114,9 +114,12 @@ Top budgets
    * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - ``tck``
      - 8000 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``clk``
      - 4000 ps in shift, 360 ps in the other modes
+   * - ``scan_en``
+     - ``clk``
+     - 4000 ps in shift, 100 ps in the other modes
 
 The top's exceptions are the asynchronous ones. Paths between ``tck`` and
 ``clk`` are bounded with ``set_max_delay -ignore_clock_latency`` at one
@@ -263,10 +266,18 @@ the other modes, which repeat the values of the SDC:
      - shift
      - 0, 1.0
      - 10
+   * - ``scan_en``
+     - func, capture, bist
+     - 0, 0.1
+     - 10
    * - ``scan_*``
      - func, capture, bist
      - 0, 0.36
      - 10
 
-The scan ports move data only in shift. In the at-speed modes their budgets
+``scan_en`` changes only between shift and capture, with idle tester cycles
+around the change. Outside shift its budget is therefore short: the top's
+first placement missed by 165 ps on its paths into the shards at 360 ps (run
+011), and 100 ps leaves the top's enable tree about 350 ps to reach the
+shards' pins. The scan ports move data only in shift. In the at-speed modes their budgets
 keep the ports constrained but stand for no transfer that is sampled.

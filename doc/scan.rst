@@ -6,7 +6,7 @@ K starts at the top port ``scan_in[K]``, runs a segment of top flops, enters sha
 ``scan_in[K mod 4]``, runs that shard's segment K mod 4 and leaves by the shard's
 ``scan_out[K mod 4]`` to the top port ``scan_out[K]``. The flows swap every flop to
 ``SDFHx1_ASAP7_75t_R`` after the floorplan, with ``SE`` on ``scan_en`` and ``SI`` tied to the flop's
-own ``QN``. The scripts in this folder replace those ties with the chains. They use only the
+own ``QN``. The scripts in flow/scan replace those ties with the chains. They use only the
 database (odb) and OpenROAD's commands, so they run as a hook in any session that has the placed
 design loaded.
 

@@ -15,4 +15,5 @@ source [file join $here links.sdc]
 source [file join $here axi.sdc]
 source [file join $here tap.sdc]
 set scan_budget 360
+set scan_enable_budget 100
 source [file join $here test.sdc]

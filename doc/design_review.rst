@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before the RTL by readers who had no part in it, each
+working concrete cases through it. Every finding that held is listed here
+with its fix and the test or run that covers it. Severity is high where the
+block would lose data, hang or miss a locked target, and medium otherwise.
+The status column says what has been run so far.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O1
+     - Two parties in different class banks but one group bank. The group
+       slots are known only after the class-table read, when the next fill is
+       already accepted, so two updates meet on one group read port and two
+       verdicts land in one cycle. Firm updates refused at the top had
+       nowhere to wait.
+     - high
+     - Any conflict holds the front (input register and lookup) for one
+       cycle behind a one-entry skid, so ``fill_ready`` stays registered. A
+       16-entry firm-update FIFO per lane lowers ``fill_ready`` above 8
+       entries, so no stage behind the lookup stalls.
+     - Murphi pipeline model; bench run ``conflicts`` (group-conflict fill
+       followed by a two-party fill, random firms with refusals).
+   * - O2, L3
+     - At one lane a two-party fill takes two cycles, so the fill rate is
+       50 against the goal of 100. With one class-table copy per lane, one
+       lane would leave a copy unread.
+     - high
+     - ``LANES = 2`` is kept whenever it fits the sign-off capacity (see
+       second review, case 6). Both class-table copies are read at either
+       value, party 0 from copy 0 and party 1 from copy 1.
+     - Cell counts at both values in runs/; ``FIGURE fill_rate_pct`` from
+       the bench run ``workload``; macro count in the floorplan check.
+   * - O3
+     - Group slot 7 belongs to firm A in shard 0 and to firm B in shard 1.
+       A trip of firm A would purge firm B's maker in shard 1.
+     - medium
+     - A firm purge is applied only to member slots whose firm slot equals
+       the purge's firm slot, from a flop copy of the class table's firm
+       field.
+     - Bench run ``trips``.
+   * - O4, L1
+     - A request held over two ``clk`` edges is taken twice, a one-cycle
+       response on the wrong phase is lost, a core reset during a read hangs
+       the AXI bus, and after ``aresetn`` a late response is taken by the
+       next read.
+     - high
+     - A ``clk``-side bridge makes one handshake per access and holds
+       request and response until taken. An ``aresetn`` orphans the owed
+       response. During a core reset every access completes with SLVERR.
+     - Bench runs ``axi`` and ``resets``.
+   * - O5
+     - A fill accepted one cycle before its slot's purge acknowledge was
+       judged at the class update, after the fence had cleared.
+     - medium
+     - The fence is taken at acceptance and carried, ORed with the live
+       fence in every stage up to the counter write (second review, case 2).
+       The rule is stated in port cycles in the interface specification.
+     - Bench run ``fence`` (offsets -3 to +1); Murphi protocol model.
+   * - L2
+     - SRAMs start at all ones in gate simulation, so the first fill after
+       reset reads counters at their maximum and trips.
+     - high
+     - Every counter entry has a valid bit in flops, cleared by reset and
+       at the end of BIST. A slot is unprotected until enabled, and the
+       enables are flops cleared by reset.
+     - Gate simulation from all ones (sign-off ``gatesim``); four-state
+       simulation with one fill after reset.
+   * - L4
+     - A capture pattern that pulses reset cleared ``test_mode``. With TCK
+       stopped ``test_mode`` stayed unknown. ``test_mode`` on the clock-gate
+       test pins stopped the timing of gated registers.
+     - high
+     - ``test_mode`` has an asynchronous clear from the raw ``rst_n``, which
+       the tester holds high, while the core reset in test mode comes from
+       the reset distribution registers (scan flops). Clock-gate ``SE``
+       takes ``scan_en`` alone, and the flow's constraints leave both free.
+     - Four-state simulation with TCK stopped; ``check_setup`` in shift and
+       capture (sign-off ``constrained``).
+   * - L5
+     - BIST started during full-rate traffic lost counter writes, tripped
+       makers on March data and purged them on the live link.
+     - medium
+     - A start drains the pipelines before the collars switch, verdicts and
+       purges stay low during BIST, and the valid bits and enables are clear
+       at the end (second review, case 5).
+     - Bench run ``bist`` (start during the workload).
+   * - B1
+     - The top's tree clocks the shard pins with the spine flops, so shard
+       port registers run one shard insertion late and the top's link
+       outputs miss their budget.
+     - high
+     - The top's tree is built to each shard's insertion delay per corner
+       from the shard's views. The shard's own port budgets are the top's
+       less that residual and the channel.
+     - Flat-timing script at SS and FF in every mode (after routing).
+   * - B2
+     - The locked ``cells`` values allow more synthesized cells than the
+       sign-off command can run in one level.
+     - medium
+     - ``cells`` stays a ceiling. The capacity of about 110,000
+       synthesized cells bounds ``LANES`` and the synthesis settings.
+     - First synthesis counts at both ``LANES`` values in runs/;
+       ``signoff validate`` on both limits files.
+   * - B3
+     - About 50 ps of hold at every fakeram input, at five buffers an
+       input, exceeds the 7% hold-buffer budget.
+     - medium
+     - SRAM clock pins are taken off the macro tree and hung on the
+       register tree next to their collars. HB delay cells are allowed.
+     - Hold-buffer area script after the first clock tree (next pass).
+   * - B4
+     - One source point per bump gives about 2.1% of drop at the top,
+       above its 2.0% share.
+     - medium
+     - Each bump is given to sign-off as points on the straps under its
+       pad. The split stays 0.5% in the shard and 2.0% at the top.
+     - Top IR in the fill and BIST configurations (next pass).
+   * - B5
+     - The stock flow's run times would bring CI near its limit.
+     - medium
+     - The project places with its own flow on a faster tool, the top
+       starts from the shard's views, and bench and flows run side by side.
+     - Per-stage CI times in runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - With TCK stopped and no TRST, the BIST start flop powers up at 1 and
+       ``rst_n`` does not clear it, so BIST starts by itself after a system
+       reset.
+     - high
+     - The BIST start bit, like ``test_mode``, has an asynchronous clear
+       from the raw ``rst_n``. No other TAP bit controls core logic.
+     - Bench run ``tap`` (fills flow after ``rst_n`` with TCK never
+       clocked); gate simulation from all ones.
+   * - 2
+     - A fill accepted three cycles after a tripping fill latched no fence
+       at the port and read the counter after the trip's write had left the
+       forwarding window, so it was counted although its purge was not yet
+       accepted.
+     - high
+     - In every stage up to the counter write the carried fence bit is
+       ORed with the live fence of the class slot and, once the group slot
+       is known, with the live group-pending bit.
+     - Bench run ``fence``; Murphi protocol model.
+   * - 3
+     - At full fill rate both class-table copies are read every cycle, so a
+       firm purge needing firm slots from the table, or an AXI access to the
+       table, never gets a port.
+     - high
+     - The firm slot of every class slot is held in flops. A configuration
+       access to the class table holds the front for one cycle, which the
+       pipeline model includes.
+     - Bench runs ``axi`` (accesses under full traffic) and ``trips``.
+   * - 4
+     - Counting between purge acceptance and re-arm, and the counters after
+       re-arm, were undefined.
+     - medium
+     - Fills after acceptance are counted again but a tripped level does
+       not trip again until re-armed. A re-arm clears the tripped flag and
+       invalidates the slot's counters. A re-arm before acceptance leaves
+       the purge pending.
+     - Bench run ``fence``; Murphi protocol model.
+   * - 5
+     - A BIST start that dropped ``firm_upd_ready`` left a firm update in a
+       lane FIFO forever, so the drain never finished.
+     - high
+     - A start drops only ``fill_ready`` and ``cfg_req_ready``. Firm
+       updates, firm purges and purges keep flowing until both levels are
+       empty, FIFOs included, and then all five controllers switch together.
+     - Bench run ``bist`` (start one cycle after a protected fill, and
+       during the workload); Murphi protocol model.
+   * - 6
+     - The rule to keep the ``LANES`` value nearest 70,000 instances drops
+       the second lane, and half the throughput, when two lanes fit.
+     - high
+     - ``LANES = 2`` whenever its synthesized count fits the sign-off
+       capacity, and the floorplan is sized from that count.
+     - Cell counts at both values in runs/.
