@@ -102,7 +102,8 @@ from other fills (top port to top port, the top adds no register).
    * - ``[9:5]``
      - party 1 result
    * - ``[15:10]``
-     - fill sequence number, the count of fills accepted since reset, modulo 64
+     - fill sequence number: the count of fills accepted since reset before
+       this one, modulo 64 (the first fill after reset carries 0)
 
 .. list-table:: party result
    :header-rows: 1
@@ -151,10 +152,12 @@ purges among pending slots is free.
      - level that raised the purge: 1 class, 2 group, 3 firm (the first
        cause, when causes merge)
    * - ``[47:19]``
-     - purge sequence number, the count of purges accepted since reset,
-       modulo 2\ :sup:`29`
+     - purge sequence number: the count of purges accepted since reset
+       before this one, modulo 2\ :sup:`29`
 
-``purge_valid`` is low while the core is in reset and while BIST runs.
+``purge_valid`` and ``verdict_valid`` are low while the core is in reset and
+while the collars run (``bist_run``). Between the BIST request and the run
+they go on, so that the pipelines and purges drain.
 
 Firm streams (shard to top)
 ---------------------------

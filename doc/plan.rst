@@ -133,20 +133,20 @@ the input register.
    * - S1
      - 1
      - class-table data: profile, group slot, firm slot; group-bank conflict
-       check; percentage and delta, first half
+       check; percentage (division steps begin in S0) and delta
    * - S2
      - 2
      - class and group counter read addresses through the lane-to-bank
-       switch; percentage and delta, second half
+       switch; last percentage steps
    * - S3
      - 3
      - counter data (SRAM or forwarded), window, add, saturate, trip
-       compare, fence decision; tripped flags, fence and group-pending bits
-       are set at the end of the cycle
+       compare, fence decision
    * - S4
      - 4
      - bank result registers write both banks; firm update into the lane's
-       FIFO; party result
+       FIFO; party result; tripped flags, fence and group-pending bits are
+       set at the end of the cycle
    * - S5
      - 5
      - verdict register
@@ -167,7 +167,8 @@ through the forwarding multiplexer, the adder and the saturation back to the
 result register is one cycle, and the BIST collar multiplexers sit on the
 SRAM pins outside it. The SRAM models return X on a read of the entry being
 written, so a missing forward fails the testbench. Tripped flags are flops
-set at the end of S3, so the next update reads them live. A re-arm clears the
+set at the end of S4, and S2 and S3 also compare against the update in S4,
+so the next two updates see a trip as if it were live. A re-arm clears the
 entry's valid bit and, at the same edge, marks the entry's results in S4 and
 in the previous-S4 register as not forwardable, so an update that read before
 the re-arm cannot pass its old count to the next one.
@@ -223,8 +224,11 @@ BIST
 A start from the TAP reaches the top's controller through a synchronizer.
 The controller raises ``bist_start`` to the shards, which stop taking fills
 and configuration requests but keep firm updates, firm purges and purges
-flowing. ``bist_idle`` is registered from the shard's next state, so a fill
-accepted at the edge where ``bist_start`` rises is never missed. When all four
+flowing. ``fill_ready`` and ``cfg_req_ready`` are registered, so they fall
+one edge after ``bist_start`` rises, and a fill accepted at that edge drains
+normally. ``bist_idle`` is registered and also requires both readies to be
+low and no firm purge to be offered, so it is never high while work can
+still arrive. When all four
 shards report ``bist_idle`` and the top is empty too,
 the controller raises ``bist_run``, and every collar switches in the same
 cycle and runs March C-. Each wrapper holds its macro and a collar with its
