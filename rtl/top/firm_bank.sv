@@ -198,9 +198,19 @@ module firm_bank (
     d_over <= (c_volume > c_volume_limit) || (c_delta_magnitude > c_delta_limit);
   end
 
+  // a re-arm discards the updates of its entry that read before it, so they
+  // cannot trip from the old counts after the flag is cleared
+  logic c_discarded;
+  logic d_discarded;
+
+  always_ff @(posedge clk) begin
+    c_discarded <= rearm_valid && (rearm_address == b_address);
+    d_discarded <= c_discarded || (rearm_valid && (rearm_address == c_address));
+  end
+
   // the trip is decided one stage after the compare; updates of one firm
   // still reach it in order, so each sees the flag set by the one before
-  assign trip_valid = d_valid && d_over && !tripped[d_address];
+  assign trip_valid = d_valid && d_over && !d_discarded && !tripped[d_address];
   assign trip_address = d_address;
 
   // a re-arm wins over an update or trip at the same edge
