@@ -6,8 +6,21 @@ proc read_libraries {} {
   }
 }
 
-proc open_stage {previous} {
-  read_libraries
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(${corner}_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {previous {corners {}}} {
+  if {[llength $corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries
+  }
   read_db $::env(BUILD)/$previous.odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,6 +28,44 @@ proc open_stage {previous} {
   if {$::env(PNR_SETTINGS) ne ""} {
     source $::env(PNR_SETTINGS)
   }
+}
+
+# Stages after the tree time setup at SS and hold at FF in one session. The port budgets count from
+# the registers' mean clock arrival, so the constraints are read again once the wires are estimated.
+proc open_clocked_stage {previous parasitics} {
+  open_stage $previous {SS FF}
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics $parasitics
+  follow_clock_tree
+}
+
+proc follow_clock_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# an optional script of the integration, such as scan stitching, named by a make variable and
+# sourced at global level
+proc run_hook {variable} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    puts "hook: $variable = $::env($variable)"
+    uplevel #0 [list source $::env($variable)]
+  }
+}
+
+# The platform bars the HB delay cells with every *xp* cell. Hold repair may use them, nothing else.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
+# extracted wires for the timer, by way of a SPEF file
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 }
 
 proc save_stage {} {

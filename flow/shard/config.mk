@@ -52,16 +52,37 @@ TAP_CELL := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 MACRO_HALO := 2
 MACRO_CHANNEL := 18.36
+BANK_PAIR_GAP := 0.54
 BANK_ROW_NORTH ?= g_bank\[0\]\.u_class
 BANK_ROW_MIDDLE ?= \.u_group
 BANK_ROW_SOUTH ?= g_bank\[1\]\.u_class
 
 # routing
 MIN_ROUTING_LAYER := M2
+MIN_CLOCK_ROUTING_LAYER := M4
 MAX_ROUTING_LAYER := M6
 PIN_LAYERS_HORIZONTAL := M4
 PIN_LAYERS_VERTICAL := M5
+ROUTING_ADJUSTMENT := 0.25
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # placement
 PLACE_DENSITY := 0.70
 THREADS := 8
+
+# clock tree
+CLOCK_PORT := clk
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+SRAM_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+SRAM_CLOCK_BUFFER_OFFSET := 3.0
+SRAM_CLOCK_LEVELS_UP := 2
+
+# hold repair, at FF
+HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+HOLD_SLACK_MARGIN := 10
+
+# Fill and stream. Decap cells placed after routing can break spacing to the wires, and each
+# threshold voltage needs fillers of its own implant.
+FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+GDS_ALLOW_EMPTY := fake.*

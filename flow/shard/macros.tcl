@@ -39,8 +39,10 @@ put [lindex $members 1] $x0 $column_top MY
 lassign [put [lindex $members 2] [expr {$column_east + $channel}] $y0 R0] - - - column_top
 lassign [put [lindex $members 3] [expr {$column_east + $channel}] $column_top R0] - - member_east
 
-# counter banks in three rows across the middle, lane 0 above and lane 1 below; in each row two
-# pairs face each other across channels that run through all three rows
+# Counter banks in three rows across the middle, lane 0 above and lane 1 below. In each row two
+# pairs face each other across channels that run through all three rows. The pairs stand
+# BANK_PAIR_GAP apart, because two banks placed edge to edge were left 10 nm apart by the rounding
+# to sites, under the spacing of their M1 to M3 obstructions, which the router flags.
 lassign [size [lindex [instances_of fakeregfile_128x64] 0]] bank_width bank_height
 set bank_x [expr {$member_east + $channel}]
 set row_y [expr {($y0 + $y1) / 2 - 1.5 * $bank_height}]
@@ -53,6 +55,7 @@ foreach pattern [list $::env(BANK_ROW_SOUTH) $::env(BANK_ROW_MIDDLE) $::env(BANK
   foreach {facing_east facing_west} $banks {
     lassign [put $facing_east $x $row_y MY] - - east
     lassign [put $facing_west [expr {$east + $channel}] $row_y R0] - - x row_top
+    set x [expr {$x + $::env(BANK_PAIR_GAP)}]
   }
   if {$x > $x1 - $channel} {
     error "counter banks end at $x um, inside the spine-side strip"

@@ -2,17 +2,29 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one corner a session, so the fast view never takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
 foreach lib $::env(${corner}_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(BUILD)/$::env(VIEW_SOURCE).odb
+read_db $::env(BUILD)/$source.odb
 read_sdc $::env(VIEWS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-set views $::env(BUILD)/views
+set views $::env(VIEWS)
+set name $::env(DESIGN)
 file mkdir $views
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+if {$source in {drt fill final}} {
+  extract_routed $views/${name}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$source in {cts grt drt fill final}} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
