@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/mmp_shard/synth/mmp_shard.v"
-def = "build/mmp_shard/repair.def"
+def = "build/mmp_shard/final.def"
+gds = "build/mmp_shard/views/mmp_shard.gds"
 
 [[mode]]
 name = "func"
@@ -78,3 +79,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_out_*"]
+reason = "lockup latches between the last flop of each scan segment and scan_out, so a segment can feed the top's chain on a later clock"

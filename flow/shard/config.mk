@@ -44,8 +44,8 @@ DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 # floorplan
 CORE_UTILIZATION := 62
 LINK_PIN_SPAN := 30
-CORE_WIDTH ?= 205.20
-CORE_HEIGHT ?= 205.20
+CORE_WIDTH ?= 199.80
+CORE_HEIGHT ?= 199.80
 SCAN_FLOP := SDFHx1_ASAP7_75t_R
 PLAIN_FLOPS := DFFHQN*
 TAP_CELL := TAPCELL_ASAP7_75t_R
@@ -56,6 +56,10 @@ BANK_PAIR_GAP := 0.54
 BANK_ROW_NORTH ?= g_bank\[0\]\.u_class
 BANK_ROW_MIDDLE ?= \.u_group
 BANK_ROW_SOUTH ?= g_bank\[1\]\.u_class
+
+# scan stitching after global placement
+POST_GLOBAL_PLACE_TCL := flow/scan/stitch_shard.tcl
+POST_GLOBAL_PLACE_INPUTS := flow/scan/chains.tcl
 
 # routing
 MIN_ROUTING_LAYER := M2
