@@ -84,3 +84,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_out_*"]
 reason = "lockup latches between the last flop of each scan segment and scan_out, so a segment can feed the top's chain on a later clock"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
+reason = "configuration addresses are byte addresses of 32-bit words, so bits 1:0 select nothing"

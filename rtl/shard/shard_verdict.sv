@@ -65,10 +65,26 @@ module shard_verdict #(
       data_q <= {part_sequence[2], held[1] | result[1], held[0] | result[0]};
   end
 
-  // a first half is followed by the second half of its own fill
+  // the part after a first half is the second half of its own fill; a
+  // configuration access to the class table can put a bubble between them
+  logic       first_pending;
+  logic [5:0] first_sequence;
+
   always_ff @(posedge clk) begin
-    if (rst_n && part_valid[2] && !part_last[2])
-      assert (part_valid[1] && part_last[1] && part_sequence[1] == part_sequence[2]);
+    if (!rst_n)
+      first_pending <= 1'b0;
+    else if (part_valid[2])
+      first_pending <= ~part_last[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (part_valid[2] && !part_last[2])
+      first_sequence <= part_sequence[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && part_valid[2] && first_pending)
+      assert (part_last[2] && part_sequence[2] == first_sequence);
   end
 
   assign verdict_valid = valid_q;
