@@ -342,7 +342,7 @@ module mmp_shard #(
   ) u_switch (
     .clk           (clk),
     .rst_n         (rst_n),
-    .lane_valid    (s2_valid),
+    .lane_valid    (s2_valid & s2_enabled),
     .lane_slot     (s2_slot),
     .lane_group    (s2_group),
     .lane_profile  (s2_profile),
