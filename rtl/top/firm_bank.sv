@@ -122,8 +122,19 @@ module firm_bank (
   );
 
   // the macro returns X for an entry written in the cycle of its read
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && b_valid) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && b_valid) begin
       forwarded_c: assert (!(c_valid && b_address == c_address) || (b_forward && b_forward_c));
       forwarded_d: assert (!(d_valid && b_address == d_address) || b_forward);
     end

@@ -172,8 +172,19 @@ module firm_trip_queue (
 
   assign busy = (state != IDLE) || (bank_any != '0);
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       unexpected_bitmap: assert (!bitmap_valid || state == READ);
     end
   end

@@ -172,8 +172,19 @@ module top_cfg_bridge (
     end
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       owed: assert (cfg_rsp_valid == '0 || (state == SHARD_RESPONSE && cfg_rsp_valid == 4'(1 << sub_target)));
     end
   end
