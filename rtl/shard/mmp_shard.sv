@@ -77,6 +77,7 @@ module mmp_shard #(
   logic [LANES-1:0][3:0]               emit_profile;
   logic [LANES-1:0][7:0]               emit_group;
   logic [LANES-1:0][8:0]               emit_firm;
+  logic [LANES-1:0]                    s1_enabled;
   logic                                lookup_busy;
 
   // stage 2
@@ -225,6 +226,7 @@ module mmp_shard #(
     .lane_party      (lane_party),
     .table_read      (table_read),
     .table_slot      (table_slot),
+    .lane_enabled    (s1_enabled),
     .cfg_table_cycle (table_cycle),
     .cfg_table_write (table_write),
     .cfg_table_slot  (table_cfg_slot),
@@ -275,6 +277,7 @@ module mmp_shard #(
       .class_rearm     (class_rearm),
       .group_rearm     (group_rearm),
       .rearm_slot      (rearm_slot),
+      .s1_enabled      (s1_enabled[l]),
       .s2_valid        (s2_valid[l]),
       .s2_party        (s2_party[l]),
       .s2_slot         (s2_slot[l]),

@@ -17,6 +17,7 @@ module shard_class_lookup #(
   input  logic [LANES-1:0]                    lane_party,
   input  logic [1:0]                          table_read,
   input  logic [1:0][7:0]                     table_slot,
+  input  logic [LANES-1:0]                    lane_enabled,
 
   input  logic                                cfg_table_cycle,
   input  logic                                cfg_table_write,
@@ -76,7 +77,10 @@ module shard_class_lookup #(
     end
 
     assign unused_party = ^lane_party;
+
+    // a party of a disabled slot takes no bank, and its table entry may never have been written
     assign conflict = s1_valid & ~s1_phase & s1_lane_valid[0] & s1_lane_valid[1]
+                    & lane_enabled[0] & lane_enabled[1]
                     & (table_rdata[0][4] == table_rdata[1][4]);
     assign entry[0] = table_rdata[0][20:0];
     assign entry[1] = s1_phase ? saved_entry : table_rdata[1][20:0];
@@ -84,6 +88,9 @@ module shard_class_lookup #(
     assign emit_lane[1] = s1_lane_valid[1] & ~conflict;
   end else begin : g_one
     logic s1_lane_party;
+    logic unused_enabled;
+
+    assign unused_enabled = lane_enabled[0];
 
     always_ff @(posedge clk) begin
       if (issue)

@@ -91,11 +91,11 @@ module shard_fence_engine #(
   endfunction
 
   // one-hot from two 16-way predecoders, the enable on the upper one only
-  function automatic logic [255:0] decode(input logic enable, input logic [7:0] index);
+  function automatic logic [255:0] decode(input logic active, input logic [7:0] index);
     logic [15:0]  high;
     logic [15:0]  low;
     logic [255:0] bits;
-    high = enable ? (16'd1 << index[7:4]) : '0;
+    high = active ? (16'd1 << index[7:4]) : '0;
     low = 16'd1 << index[3:0];
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++)

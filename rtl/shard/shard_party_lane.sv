@@ -36,6 +36,8 @@ module shard_party_lane #(
   input  logic                    group_rearm,
   input  logic [7:0]              rearm_slot,
 
+  output logic                    s1_enabled,
+
   output logic                    s2_valid,
   output logic                    s2_party,
   output logic [7:0]              s2_slot,
@@ -152,6 +154,9 @@ module shard_party_lane #(
     end
   end
 
+  // the lookup's group-conflict check takes the same enable bit that stage 2 registers
+  assign s1_enabled = enable[s1_slot];
+
   // stage 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +166,7 @@ module shard_party_lane #(
     end else begin
       s2_valid <= emit & s1_valid;
       s2_fence_q <= s1_fence | fence[s1_slot];
-      s2_enabled <= enable[s1_slot];
+      s2_enabled <= s1_enabled;
     end
   end
 
