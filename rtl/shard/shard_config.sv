@@ -242,28 +242,31 @@ module shard_config #(
     end
   end
 
-  // profiles, one gated register per word, all gates open in reset
+  // profiles, one clock gate per profile, open in reset
   for (genvar p = 0; p < 16; p++) begin : g_profile
+    logic profile_write;
+    logic gated_clk;
+
+    assign profile_write = state == DECODE & request_write & in_profile & profile_index == 4'(p);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (~rst_n | profile_write),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
     for (genvar j = 0; j < 10; j++) begin : g_word
       localparam int K = j < 5 ? j : j + 3;
       localparam int WIDTH = (K == 9 || K == 10) ? 16 : 32;
       localparam int LOW = K < 5 ? 32 * K : K < 9 ? 160 : K == 9 ? 192 : K == 10 ? 208 : K == 11 ? 224 : 256;
 
-      logic             gated_clk;
       logic [WIDTH-1:0] value;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (~rst_n | (state == DECODE & request_write & in_profile
-                              & profile_index == 4'(p) & profile_word == 4'(K))),
-        .scan_en   (scan_en),
-        .gated_clk (gated_clk)
-      );
 
       always_ff @(posedge gated_clk) begin
         if (!rst_n)
           value <= '0;
-        else
+        else if (profile_word == 4'(K))
           value <= request_wdata[WIDTH-1:0];
       end
 
@@ -289,24 +292,27 @@ module shard_config #(
   end
 
   // a flop copy of the firm slot of every class slot. it mirrors the class table and keeps
-  // its contents over reset like the table.
-  for (genvar c = 0; c < 256; c++) begin : g_slot
-    logic       gated_clk;
-    logic [8:0] firm;
+  // its contents over reset like the table. one clock gate serves sixteen slots.
+  for (genvar b = 0; b < 16; b++) begin : g_slot_block
+    logic gated_clk;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (table_commit & (request_word[7:0] == 8'(c))),
+      .enable    (table_commit & (request_word[7:4] == 4'(b))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      firm <= request_wdata[20:12];
+    for (genvar i = 0; i < 16; i++) begin : g_slot
+      logic [8:0] firm;
+
+      always_ff @(posedge gated_clk) begin
+        if (request_word[3:0] == 4'(i))
+          firm <= request_wdata[20:12];
+      end
+
+      assign firm_slot[16*b + i] = firm;
     end
-
-    assign firm_slot[c] = firm;
-
   end
 
   // read data

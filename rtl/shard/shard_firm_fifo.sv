@@ -68,8 +68,19 @@ module shard_firm_fifo #(
 
   assign empty = ~pop_valid;
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on)
       assert (!store || refill || stored != (AW + 1)'(DEPTH));
   end
 

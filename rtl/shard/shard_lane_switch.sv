@@ -38,6 +38,17 @@ module shard_lane_switch #(
   logic [1:0][LANES-1:0] class_hit;
   logic [1:0][LANES-1:0] group_hit;
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign class_hit[b][l] = lane_valid[l] & (lane_slot[l][0] == 1'(b));
@@ -70,7 +81,7 @@ module shard_lane_switch #(
     assign group_delta[b] = lane_delta[group_lane[b]];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert ((class_hit[b] & (class_hit[b] - 1'b1)) == '0);
         assert ((group_hit[b] & (group_hit[b] - 1'b1)) == '0);
       end

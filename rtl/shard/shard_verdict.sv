@@ -82,8 +82,19 @@ module shard_verdict #(
       first_sequence <= part_sequence[2];
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random states
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && part_valid[2] && first_pending)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && part_valid[2] && first_pending)
       assert (part_last[2] && part_sequence[2] == first_sequence);
   end
 

@@ -43,68 +43,36 @@ module top_registers (
   assign profile = request_address[7:4];
   assign field = request_address[3:2];
 
-  // profiles, one gated clock per field
-  logic [15:0] window_clock;
-  logic [15:0] volume_clock;
-  logic [15:0] delta_clock;
+  // profiles, one gated clock per profile, open in reset
+  logic [15:0] profile_clock;
   logic        profile_write;
 
   assign profile_write = request_valid && request_write && select_profile;
 
   for (genvar p = 0; p < 16; p++) begin : g_profile
-    logic        window_enable;
-    logic        volume_enable;
-    logic        delta_enable;
     logic [15:0] window;
     logic [19:0] volume_limit;
     logic [19:0] delta_limit;
 
-    assign window_enable = !rst_n || (profile_write && profile == 4'(p) && field == 2'd0);
-    assign volume_enable = !rst_n || (profile_write && profile == 4'(p) && field == 2'd1);
-    assign delta_enable = !rst_n || (profile_write && profile == 4'(p) && field == 2'd2);
-
-    clock_gate u_window_gate (
+    clock_gate u_gate (
       .clk      (clk),
-      .enable   (window_enable),
+      .enable   (!rst_n || (profile_write && profile == 4'(p))),
       .scan_en  (scan_en),
-      .gated_clk(window_clock[p])
+      .gated_clk(profile_clock[p])
     );
 
-    clock_gate u_volume_gate (
-      .clk      (clk),
-      .enable   (volume_enable),
-      .scan_en  (scan_en),
-      .gated_clk(volume_clock[p])
-    );
-
-    clock_gate u_delta_gate (
-      .clk      (clk),
-      .enable   (delta_enable),
-      .scan_en  (scan_en),
-      .gated_clk(delta_clock[p])
-    );
-
-    always_ff @(posedge window_clock[p]) begin
+    always_ff @(posedge profile_clock[p]) begin
       if (!rst_n) begin
         window <= '0;
-      end else begin
-        window <= request_wdata[15:0];
-      end
-    end
-
-    always_ff @(posedge volume_clock[p]) begin
-      if (!rst_n) begin
         volume_limit <= '0;
-      end else begin
-        volume_limit <= request_wdata[19:0];
-      end
-    end
-
-    always_ff @(posedge delta_clock[p]) begin
-      if (!rst_n) begin
         delta_limit <= '0;
       end else begin
-        delta_limit <= request_wdata[19:0];
+        if (field == 2'd0)
+          window <= request_wdata[15:0];
+        if (field == 2'd1)
+          volume_limit <= request_wdata[19:0];
+        if (field == 2'd2)
+          delta_limit <= request_wdata[19:0];
       end
     end
 
