@@ -480,6 +480,15 @@
     write_group_bitmap(1, 5, (256'(1) << 20) | (256'(1) << 22) | (256'(1) << 24) | (256'(1) << 30));
     write_group_bitmap(1, 6, 256'(1) << 25);
     set_class(1, 30, 0, 5, 312);
+    // the firms of these slots can trip, and their bitmaps name groups 5 and 6 in every shard
+    write_firm_from_table(310);
+    write_firm_from_table(311);
+    write_firm_from_table(312);
+    for (int s = 0; s < 4; s++)
+      if (s != 1) begin
+        write_group_bitmap(s, 5, 0);
+        write_group_bitmap(s, 6, 0);
+      end
     axi_flush();
     push_fill(1, make_fill(300, 100, 1, 20, 100, 0, 1, 25, 100, 0));
     push_fill(1, make_fill(301, 100, 1, 22, 100, 0, 0, 0, 0, 0));
@@ -1141,6 +1150,13 @@
       write_firm_from_table(128 * s + 120);
       write_firm_from_table(128 * s + 121);
     end
+
+    // a firm bitmap names its groups in every shard, so each shard holds a row for the
+    // groups of the others too
+    for (int s = 0; s < 4; s++)
+      for (int g = 0; g < 16; g++)
+        if (g / 4 != s)
+          write_group_bitmap(s, g, 0);
   endfunction
 
   function automatic int random_slot(int s, int i);
