@@ -1,5 +1,7 @@
-TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place resize detail_place repair
-TOP_TARGETS := top-synth top-place top-bumps top-picture top-clean $(addprefix top-,$(TOP_LAYOUT_STAGES))
+TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place resize detail_place repair \
+                     cts grt drt fill final
+TOP_TARGETS := top-synth top-place top-route top-gds top-bumps top-picture top-clock-report \
+               top-clock-report-selftest top-slack top-clean $(addprefix top-,$(TOP_LAYOUT_STAGES))
 
 # The top's settings use the same names as the shard's, so its stages run in a make of their own.
 ifndef TOP_FLOW
@@ -18,20 +20,33 @@ SHELL := /bin/bash
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+KLAYOUT ?= klayout
 PYTHON ?= python3
+SIGNOFF ?= signoff
 PNR_SETTINGS ?= tools/layout_settings.tcl
 TOP_SCRIPTS := $(dir $(TOP_CONFIG))
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+# The tree builder spends skew on timing unless -max_skew bounds it.
+CTS_ARGS ?= -max_skew 30 -max_slew 60
+
+# Repair of the routed top at both corners: it repairs on extracted wires, reroutes and takes back
+# a round that made things worse. The shard's hook serves, since it reads only the settings below.
+ROUTED_REPAIR_TCL ?= tools/routed_repair.tcl
 
 TOP_SETTINGS := DESIGN BUILD PLATFORM_DIR THREADS SYNTH_DIR SDC_FILE RTL_FILES RTL_PARAMETERS \
                 DONT_USE_CELLS DONT_TOUCH_INSTANCES SS_LIB_FILES FF_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS \
                 SITE EDGE_MARGIN SHARD_CHANNEL MACRO_HALO KEEPOUT_SIZE KEEPOUT_CHANNEL SPINE_ROW_CHANNEL \
                 MEMBERSHIP_PIN_CHANNEL BANK_PIN_CHANNEL BANK_BACK_CHANNEL PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL \
                 TAP_CELL TAP_DISTANCE BUMP_PITCH BUMP_SIZE BUMP_OFFSET SCAN_SKIP_CLOCKS \
-                MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_SETTINGS
-export $(TOP_SETTINGS)
+                MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_SETTINGS \
+                SHARD_SS_LIB SHARD_FF_LIB CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ARGS \
+                TRUNK_BUFFER TAP_BUFFER BALANCE_BUFFER SRAM_CLOCK_BUFFER CLOCK_PIN_OFFSET CLOCK_OFFSET_LIMIT \
+                HOLD_CELLS HOLD_SLACK_MARGIN ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS ROUTED_REPAIR_TCL
+export $(TOP_SETTINGS) MAX_HOLD_BUFFER_PCT MAX_SLVT_PCT
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 SDC_SOURCES := $(wildcard $(dir $(SDC_FILE))*.sdc)
@@ -69,10 +84,23 @@ previous_global_place := $(BUILD)/scan.odb
 previous_resize := $(BUILD)/global_place.odb
 previous_detail_place := $(BUILD)/resize.odb
 previous_repair := $(BUILD)/detail_place.odb
+previous_cts := $(BUILD)/repair.odb
+previous_grt := $(BUILD)/cts.odb
+previous_drt := $(BUILD)/grt.odb
+previous_fill := $(BUILD)/drt.odb
+previous_final := $(BUILD)/fill.odb
+
+# What a stage reads besides its script, the configuration, the constraints, the LEFs and the
+# settings. The shard's timing views are read from global placement on, and the tree is built
+# to the insertion delay that they give at each corner.
+SHARD_VIEWS_READ := $(SHARD_SS_LIB) $(SHARD_FF_LIB)
+inputs_global_place := flow/scan/chains.tcl flow/scan/stitch_top.tcl $(SHARD_VIEWS_READ)
+$(foreach stage,resize detail_place repair cts grt fill final,$(eval inputs_$(stage) := $(SHARD_VIEWS_READ)))
+inputs_drt := $(SHARD_VIEWS_READ) $(ROUTED_REPAIR_TCL)
 
 define layout_stage
 $(STAMPS)/$(1).sum: $(previous_$(1)) FORCE
-	$$(call stamp,$(previous_$(1)) $(TOP_SCRIPTS)$(1).tcl $(TOP_SCRIPTS)common.tcl $(TOP_CONFIG) $(SDC_SOURCES) $(MACRO_LEFS) $(PNR_SETTINGS),$(call settings,$(TOP_SETTINGS)))
+	$$(call stamp,$(previous_$(1)) $(TOP_SCRIPTS)$(1).tcl $(TOP_SCRIPTS)common.tcl $(TOP_CONFIG) $(SDC_SOURCES) $(MACRO_LEFS) $(PNR_SETTINGS) $(inputs_$(1)),$(call settings,$(TOP_SETTINGS)))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS)
@@ -84,6 +112,7 @@ endef
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 top-place: top-repair
+top-route: top-drt
 
 # sign-off's power.sources: points on the M9 straps under each bump
 $(BUILD)/power_sources.toml: $(BUILD)/pdn.odb $(TOP_SCRIPTS)bump_sources.py
@@ -91,12 +120,59 @@ $(BUILD)/power_sources.toml: $(BUILD)/pdn.odb $(TOP_SCRIPTS)bump_sources.py
 
 top-bumps: $(BUILD)/power_sources.toml
 
-# a picture of the placed top, drawn by OpenROAD's viewer
-$(BUILD)/layout.png: $(BUILD)/repair.odb $(TOP_SCRIPTS)picture.tcl
-	DEF_FILE=$(BUILD)/repair.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+# shard offsets, SRAM and aclk arrivals, hold-buffer area and SLVT share of a stage
+CLOCK_REPORT_SOURCE ?= cts
+CLOCK_REPORT ?= $(REPORTS)/clock_$(CLOCK_REPORT_SOURCE).txt
+top-clock-report: $(BUILD)/$(CLOCK_REPORT_SOURCE).odb $(TOP_SCRIPTS)clock_report.tcl
+	@mkdir -p $(REPORTS)
+	REPORT_STAGE=$(CLOCK_REPORT_SOURCE) REPORT_FILE=$(CLOCK_REPORT) \
+	  $(LAYPNR) -threads $(THREADS) -no_init -exit $(TOP_SCRIPTS)clock_report.tcl > $(LOGS)/clock_report_$(CLOCK_REPORT_SOURCE).log 2>&1; \
+	  status=$$?; cat $(CLOCK_REPORT) 2>/dev/null || tail -20 $(LOGS)/clock_report_$(CLOCK_REPORT_SOURCE).log; exit $$status
+
+# the placed top has no tree and the check must say so
+top-clock-report-selftest: $(BUILD)/repair.odb
+	@! $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 top-clock-report CLOCK_REPORT_SOURCE=repair \
+	  CLOCK_REPORT=$(REPORTS)/clock_selftest.txt > $(LOGS)/clock_report_selftest.log 2>&1
+	@grep -q '^FAIL clk has no tree' $(REPORTS)/clock_selftest.txt
+	@echo "top-clock-report-selftest: the check failed on the placed top as expected"
+
+# GDS by the platform's KLayout merge. The fake SRAMs have no layout, and the shard has none until
+# its routed views hold a GDS, so until then it stays an empty cell of the size of its LEF.
+SHARD_GDS := $(wildcard $(SHARD_VIEWS)/mmp_shard.gds)
+GDS_ALLOW_EMPTY := fake.*$(if $(SHARD_GDS),,|mmp_shard)
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(MACRO_LEFS)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT_TECH) $(SHARD_GDS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS) $(SHARD_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(LOGS)/gds.log || true
+
+top-gds: $(BUILD)/final.gds
+
+# slack, limits and clocks of the routed top, from a copy of its sign-off configuration that names
+# the routed layout
+SLACK_OUT ?= build/signoff/top_slack
+$(BUILD)/signoff_routed.toml: signoff/mmp_top.toml FORCE
+	awk '/^\[/ { files = ($$0 == "[files]") } files && /^(def|odb|gds) *=/ { next } { print } \
+	  $$0 == "[files]" { print "def = \"$(BUILD)/final.def\""; print "gds = \"$(BUILD)/final.gds\"" }' $< > $@
+
+top-slack: $(BUILD)/signoff_routed.toml $(BUILD)/final.gds
+	$(SIGNOFF) run $< -j $(THREADS) --only slack,electrical,clocks --out $(SLACK_OUT) 2>&1 | tee $(LOGS)/signoff_slack.log
+
+# a picture of a stage, drawn by OpenROAD's viewer
+PICTURE_SOURCE ?= repair
+PICTURE ?= $(BUILD)/layout.png
+$(PICTURE): $(BUILD)/$(PICTURE_SOURCE).odb $(TOP_SCRIPTS)picture.tcl
+	DEF_FILE=$(BUILD)/$(PICTURE_SOURCE).def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_SCRIPTS)picture.tcl > $(LOGS)/picture.log 2>&1
 
-top-picture: $(BUILD)/layout.png
+top-picture: $(PICTURE)
 
 top-clean:
 	rm -rf $(BUILD)
