@@ -13,8 +13,21 @@ proc read_lefs {} {
   }
 }
 
-proc open_stage {previous} {
-  read_libraries
+proc read_corner_libraries {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib $::env(${corner}_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {previous {corners 0}} {
+  if {$corners} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $::env(BUILD)/$previous.odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,6 +35,319 @@ proc open_stage {previous} {
   if {$::env(PNR_SETTINGS) ne ""} {
     source $::env(PNR_SETTINGS)
   }
+}
+
+# From the tree on, setup is timed at SS and hold at FF in one session, and the port budgets count
+# from the registers' mean arrival, so the constraints are read again once the wires are known.
+proc open_clocked_stage {previous parasitics} {
+  set ::parasitics $parasitics
+  open_stage $previous 1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  if {$parasitics eq "extract"} {
+    extract_routed $::env(BUILD)/$::env(STAGE).spef
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  follow_clock_tree
+}
+
+proc follow_clock_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# The platform bars the HB delay cells along with every *xp* cell. Only hold repair may use them.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc report_stage {} {
+  file mkdir $::env(BUILD)/reports
+  with_output_to_variable text {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    foreach corner {SS FF} {
+      foreach side {max min} {
+        puts "$corner $side"
+        report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end -digits 3
+      }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_clock_skew -digits 3
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay max -fields {net fanout slew cap} -digits 3
+    report_design_area
+  }
+  set channel [open $::env(BUILD)/reports/$::env(STAGE).rpt w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+# rising arrival at a pin, midway between early and late
+proc arrival {clock pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at $pin: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
+# mean arrival at the spine's registers, as the port budgets take it
+proc spine_mean {} {
+  set mean {}
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    dict set mean $corner [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  }
+  if {![dict exists $mean SS] || ![dict exists $mean FF]} {
+    error "no register arrivals on clk"
+  }
+  return $mean
+}
+
+# Insertion delay of the shard's view at one corner: the clock pin's minimum and maximum tree paths
+# for a rising edge, each read at the slew at u_shard0/clk, and the midpoint taken. The slew is
+# the worst over the corners, which moves the figure by under 2 ps at the tap's sharp edges.
+proc view_insertion {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set scale [expr {[regexp {time_unit : "1ns"} $text] ? 1000.0 : 1.0}]
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "$lib has no pin clk"
+  }
+  set pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+  set slew [expr {[get_property [get_pins u_shard0/clk] slew_max_rise]}]
+  set times {}
+  foreach {- side template values} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\((\w+)\)[^v]*values\("([^"]+)"\)} $pin] {
+    set values [lmap value [split $values ,] {string trim $value}]
+    if {$template eq "scalar"} {
+      dict set times $side [expr {[lindex $values 0] * $scale}]
+      continue
+    }
+    if {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+      error "$lib: no index for $template"
+    }
+    set index [lmap value [split $index ,] {string trim $value}]
+    set at [expr {min(max($slew / $scale, [lindex $index 0]), [lindex $index end])}]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $at} {incr i} {}
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    dict set times $side [expr {($y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)) * $scale}]
+  }
+  if {![dict exists $times min] || ![dict exists $times max]} {
+    error "$lib gives no minimum and maximum clock tree path on clk"
+  }
+  set middle [expr {([dict get $times min] + [dict get $times max]) / 2}]
+  puts [format "view %s: clock tree path %.1f to %.1f ps at %.1f ps slew, insertion %.1f ps" \
+    [file tail $lib] [dict get $times min] [dict get $times max] $slew $middle]
+  return $middle
+}
+
+# offset of a shard's port registers from the spine registers' mean, taking the view's insertion
+proc shard_offsets {shard mean insertion} {
+  set offsets {}
+  foreach corner {SS FF} {
+    dict set offsets $corner [expr {[arrival clk $shard/clk $corner] + [dict get $insertion $corner] - [dict get $mean $corner]}]
+  }
+  return $offsets
+}
+
+proc pin_xy {iterm} {
+  lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+proc worst {offsets} {
+  tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+}
+
+proc both {offsets sign} {
+  expr {$sign * [dict get $offsets SS] > 0 && $sign * [dict get $offsets FF] > 0}
+}
+
+proc delay_input {inst name} {
+  set iterm [$inst findITerm A]
+  lassign [pin_xy $iterm] x y
+  set buffer [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -load_pins [get_pins [$inst getName]/A] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  refresh_parasitics
+}
+
+# On a routed layout the extracted wires stay, and a new buffer's short nets are timed without
+# wire until they are routed.
+proc refresh_parasitics {} {
+  if {$::parasitics ne "extract"} {
+    estimate_parasitics -$::parasitics
+  }
+}
+
+proc undo_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  refresh_parasitics
+}
+
+# The chain of balance buffers ahead of a clock buffer grows while the branch behind it comes
+# early at both corners (lag below 0), and shrinks while it comes late at both, as long as the
+# worse corner gains.
+proc adjust_chain {inst name measure} {
+  set lag [{*}$measure]
+  set count 0
+  while {$count < 60} {
+    if {[both $lag -1]} {
+      delay_input $inst $name
+      set next [{*}$measure]
+      if {[worst $next] >= [worst $lag]} {
+        undo_delay [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        break
+      }
+    } elseif {[both $lag 1]} {
+      set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+      if {![string match $name* [$driver getName]]} {
+        break
+      }
+      undo_delay $driver
+      set next [{*}$measure]
+      if {[worst $next] >= [worst $lag]} {
+        delay_input $inst $name
+        break
+      }
+    } else {
+      break
+    }
+    set lag $next
+    incr count
+  }
+  return $lag
+}
+
+proc moved {start pin clock} {
+  set now {}
+  foreach corner {SS FF} {
+    dict set now $corner [expr {[arrival $clock $pin $corner] - [dict get $start $corner]}]
+  }
+  return $now
+}
+
+proc mean_of {clock} {
+  set mean {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict set mean $corner [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  }
+  return $mean
+}
+
+# Every register behind a chain moves with the clock buffer after it, so a mean follows that pin
+# while the chain changes, and the registers need not be timed again.
+proc spine_lag {} {
+  set shift [moved $::balance(spine_start) clk_tap_spine/Y clk]
+  set lag {}
+  foreach corner {SS FF} {
+    set mean [expr {[dict get $::balance(mean) $corner] + [dict get $shift $corner]}]
+    set latest -inf
+    foreach shard {u_shard0 u_shard1 u_shard2 u_shard3} {
+      set latest [expr {max($latest, [arrival clk $shard/clk $corner] + [dict get $::balance(insertion) $corner])}]
+    }
+    dict set lag $corner [expr {$mean - $latest}]
+  }
+  return $lag
+}
+
+proc shard_lag {shard} {
+  shard_offsets $shard $::balance(mean) $::balance(insertion)
+}
+
+proc aclk_lag {root} {
+  set shift [moved $::balance(aclk_start) [$root getName]/Y aclk]
+  set lag {}
+  foreach corner {SS FF} {
+    dict set lag $corner [expr {[dict get $::balance(aclk_mean) $corner] + [dict get $shift $corner] - [dict get $::balance(mean) $corner]}]
+  }
+  return $lag
+}
+
+# The shards' port registers, at the insertion delay of their views, and the aclk registers are
+# brought to the spine registers' mean at SS and FF. Shards that come late hold the spine tap back
+# first. A view written before the shard's own tree has no insertion delay, and its clock pin
+# carries the shard's whole clock net, so there is nothing to balance to and the stage stops.
+proc hand_made_clock_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(trunk|tap|balance|sram)} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  get_cells $names
+}
+
+proc balance_clocks {} {
+  set block [ord::get_db_block]
+  unset_dont_touch [hand_made_clock_buffers]
+  set ::balance(insertion) [dict create SS [view_insertion $::env(SHARD_SS_LIB)] FF [view_insertion $::env(SHARD_FF_LIB)]]
+  if {[dict get $::balance(insertion) SS] <= 0 || [dict get $::balance(insertion) FF] <= 0} {
+    error "the shard's views give no clock insertion delay: they were written before the shard's tree"
+  }
+  set ::balance(mean) [mean_of clk]
+  puts [format "balance: spine registers' mean %.1f ps at SS, %.1f ps at FF" [dict get $::balance(mean) SS] [dict get $::balance(mean) FF]]
+
+  set ::balance(spine_start) [moved {SS 0 FF 0} clk_tap_spine/Y clk]
+  set lag [adjust_chain [$block findInst clk_tap_spine] clk_balance_spine spine_lag]
+  set shift [moved $::balance(spine_start) clk_tap_spine/Y clk]
+  foreach corner {SS FF} {
+    dict set ::balance(mean) $corner [expr {[dict get $::balance(mean) $corner] + [dict get $shift $corner]}]
+  }
+  puts [format "balance: spine moved by %+.1f ps at SS, %+.1f ps at FF" [dict get $shift SS] [dict get $shift FF]]
+
+  foreach shard {u_shard0 u_shard1 u_shard2 u_shard3} {
+    set before [shard_lag $shard]
+    set after [adjust_chain [$block findInst clk_tap_$shard] clk_balance_$shard [list shard_lag $shard]]
+    puts [format "balance: %s port registers %+.1f ps at SS, %+.1f ps at FF (before %+.1f, %+.1f)" $shard \
+      [dict get $after SS] [dict get $after FF] [dict get $before SS] [dict get $before FF]]
+  }
+
+  set root [[lindex [[[$block findBTerm aclk] getNet] getITerms] 0] getInst]
+  while {[string match clk_balance_aclk* [$root getName]]} {
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    set root $next
+  }
+  set ::balance(aclk_mean) [mean_of aclk]
+  set ::balance(aclk_start) [moved {SS 0 FF 0} [$root getName]/Y aclk]
+  set before [aclk_lag $root]
+  set after [adjust_chain $root clk_balance_aclk [list aclk_lag $root]]
+  puts [format "balance: aclk registers %+.1f ps at SS, %+.1f ps at FF (before %+.1f, %+.1f)" \
+    [dict get $after SS] [dict get $after FF] [dict get $before SS] [dict get $before FF]]
+
+  # trunk, taps, balance and SRAM clock buffers keep their sizes and places through repair
+  set_dont_touch [hand_made_clock_buffers]
 }
 
 proc save_stage {} {

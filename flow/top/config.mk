@@ -72,10 +72,38 @@ BUMP_OFFSET := 25
 # scan
 SCAN_SKIP_CLOCKS := tck
 
-# routing
-MIN_ROUTING_LAYER := M2
-MAX_ROUTING_LAYER := M7
-
 # placement
 PLACE_DENSITY := 0.75
 THREADS := 4
+
+# clock trees: a trunk up the spine from the clk pin, with a tap for the spine's registers and one
+# for each shard. The shard taps are delayed until each shard's port registers, at the insertion
+# delay of its view, meet the spine registers' mean arrival at SS and FF.
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+TAP_BUFFER := BUFx12_ASAP7_75t_L
+BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+CLOCK_OFFSET_LIMIT := 30
+SRAM_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_PIN_OFFSET := 3.0
+
+# clock report limits, in percent: hold-buffer area of the cell area, SLVT cells of all cells
+MAX_HOLD_BUFFER_PCT := 7
+MAX_SLVT_PCT := 28
+
+# hold repair, at FF
+HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+HOLD_SLACK_MARGIN := 10
+
+# routing
+MIN_ROUTING_LAYER := M2
+MIN_CLOCK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER := M7
+# Capacity held back at global routing, by layer. The spine's cut at the south membership pair has
+# about 2,400 nets to take across 64 um, so the vertical layers M5 and M7 are given in full.
+ROUTING_ADJUSTMENT := M2 0.2 M3 0.05 M4 0.2 M5 0.0 M6 0.1 M7 0.0
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fill, in each threshold's implant; decap cells placed after routing can break spacing to the wires
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

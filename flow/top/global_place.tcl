@@ -3,5 +3,6 @@ open_stage scan
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source flow/scan/stitch_top.tcl
 
 save_stage

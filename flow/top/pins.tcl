@@ -5,11 +5,9 @@ set block [ord::get_db_block]
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 
 # links on the die's outer edge, level with the shard's own pin and on its layer
-set south_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^s[0-3]_(fill|verdict|purge)_} $name]} {
-    lappend south_pins $name
     continue
   }
   set shard_pin {}
@@ -28,14 +26,12 @@ foreach bterm [$block getBTerms] {
   place_pin -pin_name $name -layer $layer -location [list $x [expr {($y0 + $y1) / 2}]] -force_to_die_boundary
 }
 
-# everything else on the south edge under the spine, clk on its centre line
+# clk on the spine's centre line at the south edge; the other south pins are placed with the
+# power grid
 set spine_west [lindex [box_um [[$block findInst u_shard1] getBBox]] 2]
 set spine_east [lindex [box_um [[$block findInst u_shard3] getBBox]] 0]
 set centre_x [expr {($spine_west + $spine_east) / 2}]
 set vertical_layer [lindex $::env(PIN_LAYERS_VERTICAL) 0]
 place_pin -pin_name clk -layer $vertical_layer -location [list $centre_x $die_y0] -force_to_die_boundary
-set south_pins [lsearch -all -inline -not -exact $south_pins clk]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL)
 
 save_stage
