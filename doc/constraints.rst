@@ -114,9 +114,12 @@ Top budgets
    * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - ``tck``
      - 8000 ps
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
      - ``clk``
      - 4000 ps in shift, 360 ps in the other modes
+   * - ``scan_out``
+     - ``clk``
+     - 4000 ps in shift, 0 ps in the other modes
    * - ``scan_en``
      - ``clk``
      - 4000 ps in shift, 100 ps in the other modes
@@ -270,12 +273,16 @@ the other modes, which repeat the values of the SDC:
      - func, capture, bist
      - 0, 0.1
      - 10
-   * - ``scan_*``
+   * - ``scan_in*``
      - func, capture, bist
      - 0, 0.36
      - 10
 
-``scan_en`` changes only between shift and capture, with idle tester cycles
+``scan_out`` is left at the ``*`` entry (0 ns) outside shift. Each shard
+drives it from a lockup latch that opens half a cycle after the clock edge,
+about 330 ps late, and no at-speed transfer leaves on it, so the routed top
+missed a 360 ps budget by up to 212 ps (run 201) on a path that carries no
+data outside shift. ``scan_en`` changes only between shift and capture, with idle tester cycles
 around the change. Outside shift its budget is therefore short: the top's
 first placement missed by 165 ps on its paths into the shards at 360 ps (run
 011), and 100 ps leaves the top's enable tree about 350 ps to reach the

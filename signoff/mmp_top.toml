@@ -81,7 +81,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]

@@ -16,4 +16,5 @@ source [file join $here axi.sdc]
 source [file join $here tap.sdc]
 set scan_budget 4000
 set scan_enable_budget 4000
+set scan_out_budget 4000
 source [file join $here test.sdc]

@@ -14,5 +14,8 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 # outside shift its budget is short and leaves the top's enable tree time to reach the shards
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
+
+# scan_out leaves each shard through a lockup latch that opens half a cycle after the edge, and
+# carries data only in shift; outside shift it is held to the period alone
+set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
