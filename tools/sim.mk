@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --binary --timing --top-module mmp_tb --timescale 1ns/1ps -It
   -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-UNDRIVEN -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
   --build-jobs $(BENCH_THREADS)
 
-.PHONY: bench-verilator bench-poppy bench-verilator-build
+.PHONY: bench-verilator bench-fourstate bench-verilator-build
 
 $(BENCH_DIR)/verilator/Vmmp_tb: $(RTL_SOURCES) $(MODEL_SOURCES) $(CELL_SOURCES) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)/verilator
@@ -62,7 +62,7 @@ $(BENCH_DIR)/poppy/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(CELL_SOURCES) $(BE
 	mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' +incdir+tb --timescale 1ns/1ps $(CELL_SOURCES) $(MODEL_SOURCES) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy/files.f
+bench-fourstate: $(BENCH_DIR)/poppy/files.f
 	rm -f $(BENCH_DIR)/poppy/summary.txt
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/poppy/$${run//[,=]/_}.log; \
