@@ -210,9 +210,10 @@ module shard_config #(
   assign busy = state != IDLE;
 
   // membership: read, merge one word, write back
-  always_comb begin
-    row_merged = member_rdata;
-    row_merged[32 * map_word +: 32] = request_wdata;
+  // the merge is one constant part-select per word. a part-select written at a variable base
+  // reads back from synthesis as a shift by a negative amount, which the simulator gets wrong.
+  for (genvar w = 0; w < 8; w++) begin : g_merge
+    assign row_merged[32*w +: 32] = (map_word == 3'(w)) ? request_wdata : member_rdata[32*w +: 32];
   end
 
   assign member_request = (state == MEMBER_REQUEST) | (state == MEMBER_WRITE);
