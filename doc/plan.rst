@@ -274,3 +274,52 @@ Memories
 
 The SRAMs without a write mask (membership) take 32-bit configuration writes
 as a read, a merge and a write.
+
+Sizes and margins
+-----------------
+
+The figures below come from the runs named, each of which has its record in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - shard, synthesized cells
+     - 93,856 at ``LANES = 2``, of which about 18,000 registers; 74,876 at
+       ``LANES = 1`` on the RTL of run 002
+     - both fit the sign-off capacity of about 110,000 cells in one level,
+       so two lanes are kept (runs 002 and 104)
+   * - shard macros
+     - 18, 10,297 um2
+     - the memory table above
+   * - shard core
+     - 199.8 x 199.8 um, 63.7% placed (target 62%, check window 59 to 65)
+     - sized from the cell and macro area at 62% (run 103)
+   * - shard pins
+     - 197 link pins on the outer (west) edge, 370 on the spine (east) edge
+     - fill 130, verdict 17, purge 50 on the outer edge; streams, firm
+       purge, configuration, BIST and test on the spine edge
+   * - shard port budgets
+     - links 485 ps, spine interfaces 280 ps
+     - the top's 410 ps plus the 30 ps clock residual and the 45 ps channel;
+       one top register and the spine wire (see :doc:`constraints`)
+   * - top die
+     - two shard columns, a 63 um spine and channels of at most 12 um
+     - see :doc:`floorplan`
+   * - IR split
+     - 0.5% in the shard, 2.0% at the top
+     - the levels' drops add, so 2.5% in sum at the workloads' power and
+       3.0% at 1.2 times; the shard reads 0.24% on VDD and 0.25% on VSS
+       (run 104)
+   * - verdict latency
+     - 6 cycles from acceptance to ``verdict_valid`` without a stall
+     - P, S0 to S5; a bank conflict or a configuration hold adds one cycle
+       each; the bound is 8
+   * - firm purge latency
+     - 13 cycles from the firm bank's trip to the last chunk at all four
+       shards without contention
+     - trip decision, queue, membership read and four chunks; the bound is
+       16
