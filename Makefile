@@ -4,8 +4,8 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := mmp_shard mmp_top
 
-.PHONY: all ci ci-function ci-flow shard shard-views top early check-floorplan selftests \
-        function model unit scan-check signoff signoff-shard signoff-top handoff clean
+.PHONY: all ci ci-function ci-flow shard top early check-floorplan selftests equivalence fourstate \
+        function model unit clean
 
 all: top
 
@@ -40,13 +40,27 @@ unit:
 model:
 	$(MAKE) -C model model
 
-# what CI runs: the function checks beside the flow, then the placed checks
+# equivalence of each level's last flow netlist to the RTL
+equivalence: top
+	$(MAKE) -f tools/eqcheck.mk eqcheck eqcheck-selftest
+
+fourstate:
+	$(MAKE) -f tools/fourstate.mk fourstate
+
+# what CI runs: the function checks beside the flow, then the checks of the laid-out levels;
+# each step's time goes to build/ci_times.txt
+STEP = @start=$$(date +%s); $(1); status=$$?; echo "$(2) $$(( $$(date +%s) - start )) s" >> build/ci_times.txt; exit $$status
+
 ci:
-	$(MAKE) selftests
-	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) check-floorplan
-	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def
-	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def
+	@mkdir -p build; rm -f build/ci_times.txt
+	$(call STEP,$(MAKE) selftests,selftests)
+	$(call STEP,$(MAKE) -j2 ci-function ci-flow,function-and-flow)
+	$(call STEP,$(MAKE) check-floorplan,floorplan)
+	$(call STEP,$(MAKE) equivalence,equivalence)
+	$(call STEP,$(MAKE) fourstate,fourstate)
+	$(call STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def,early-shard)
+	$(call STEP,$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def,early-top)
+	@cat build/ci_times.txt
 
 ci-function: function
 

@@ -315,7 +315,7 @@ runs/.
        3.0% at 1.2 times; the shard reads 0.24% on VDD and 0.25% on VSS
        (run 104)
    * - verdict latency
-     - 6 cycles from acceptance to ``verdict_valid`` without a stall
+     - 5 cycles from acceptance to ``verdict_valid`` without a stall
      - P, S0 to S5; a bank conflict or a configuration hold adds one cycle
        each; the bound is 8
    * - firm purge latency
