@@ -120,9 +120,10 @@ module firm_membership (
   assign read_line = macro_rdata[config_macro];
   assign read_word = read_line[32*config_word_held[1:0] +: 32];
 
-  always_comb begin
-    merged_line = read_line;
-    merged_line[32*config_word_held[1:0] +: 32] = config_wdata_held;
+  // one constant part-select per word, as in the shard: a part-select written at a variable
+  // base reads back from synthesis as a shift by a negative amount, which the simulator gets wrong
+  for (genvar w = 0; w < 4; w++) begin : g_merge
+    assign merged_line[32*w +: 32] = (config_word_held[1:0] == 2'(w)) ? config_wdata_held : read_line[32*w +: 32];
   end
 
   always_ff @(posedge clk) begin
