@@ -8,3 +8,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 011-top-placed,mmp_top,placed,-0.2533,-1.4324,,,,15803,44991,67736,,
 011-top-placed,mmp_top,placed,-0.1651,-0.4809,0.0180,,,15669,45466,66589,,
 012-top-scan-enable-budget,mmp_top,placed,0.0561,0.0000,0.0182,,,,45466,66658,,
+202-top-rerouted,mmp_top,routed,0.0006,0.0000,0.0101,few edges,0,,57595,346533,,
