@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before the RTL by readers who had no part in it, each
 working concrete cases through it. Every finding that held is listed here
-with its fix and the test or run that covers it. Severity is high where the
-block would lose data, hang or miss a locked target, and medium otherwise.
-The status column says what has been run so far.
+with its fix and the test or run that covers it, and the result where it
+has been run. Severity is high where the block would lose data, hang or miss
+a locked target, and medium otherwise.
 
 First review
 ------------
@@ -30,8 +30,9 @@ First review
        cycle behind a one-entry skid, so ``fill_ready`` stays registered. A
        16-entry firm-update FIFO per lane lowers ``fill_ready`` above 8
        entries, so no stage behind the lookup stalls.
-     - Murphi pipeline model; bench run ``conflicts`` (group-conflict fill
-       followed by a two-party fill, random firms with refusals).
+     - Murphi pipeline model (no error); bench run ``conflicts``
+       (group-conflict fill followed by a two-party fill, random firms with
+       refusals), passes.
    * - O2, L3
      - At one lane a two-party fill takes two cycles, so the fill rate is
        50 against the goal of 100. With one class-table copy per lane, one
@@ -40,8 +41,9 @@ First review
      - ``LANES = 2`` is kept whenever it fits the sign-off capacity (see
        second review, case 6). Both class-table copies are read at either
        value, party 0 from copy 0 and party 1 from copy 1.
-     - Cell counts at both values in runs/; ``FIGURE fill_rate_pct`` from
-       the bench run ``workload``; macro count in the floorplan check.
+     - Cell counts at both values (runs 002 and 104); ``FIGURE
+       fill_rate_pct`` 100 from the bench run ``workload``; 18 macros in the
+       floorplan check, passes.
    * - O3
      - Group slot 7 belongs to firm A in shard 0 and to firm B in shard 1.
        A trip of firm A would purge firm B's maker in shard 1.
@@ -49,7 +51,7 @@ First review
      - A firm purge is applied only to member slots whose firm slot equals
        the purge's firm slot, from a flop copy of the class table's firm
        field.
-     - Bench run ``trips``.
+     - Bench run ``trips``, passes.
    * - O4, L1
      - A request held over two ``clk`` edges is taken twice, a one-cycle
        response on the wrong phase is lost, a core reset during a read hangs
@@ -59,7 +61,7 @@ First review
      - A ``clk``-side bridge makes one handshake per access and holds
        request and response until taken. An ``aresetn`` orphans the owed
        response. During a core reset every access completes with SLVERR.
-     - Bench runs ``axi`` and ``resets``.
+     - Bench runs ``axi`` and ``resets``, pass.
    * - O5
      - A fill accepted one cycle before its slot's purge acknowledge was
        judged at the class update, after the fence had cleared.
@@ -67,7 +69,8 @@ First review
      - The fence is taken at acceptance and carried, ORed with the live
        fence in every stage up to the counter write (second review, case 2).
        The rule is stated in port cycles in the interface specification.
-     - Bench run ``fence`` (offsets -3 to +1); Murphi protocol model.
+     - Bench run ``fence`` (offsets -3 to +1), passes; Murphi protocol
+       model, no error.
    * - L2
      - SRAMs start at all ones in gate simulation, so the first fill after
        reset reads counters at their maximum and trips.
@@ -75,8 +78,10 @@ First review
      - Every counter entry has a valid bit in flops, cleared by reset and
        at the end of BIST. A slot is unprotected until enabled, and the
        enables are flops cleared by reset.
-     - Gate simulation from all ones (sign-off ``gatesim``); four-state
-       simulation with one fill after reset.
+     - Four-state simulation with one fill after reset, passes (run 301).
+       Gate simulation from all ones (sign-off ``gatesim``) failed in the
+       first whole run on assertions that fired before the reset had acted;
+       they now wait for a reset, and the run is still to be repeated.
    * - L4
      - A capture pattern that pulses reset cleared ``test_mode``. With TCK
        stopped ``test_mode`` stayed unknown. ``test_mode`` on the clock-gate
@@ -86,8 +91,9 @@ First review
        the tester holds high, while the core reset in test mode comes from
        the reset distribution registers (scan flops). Clock-gate ``SE``
        takes ``scan_en`` alone, and the flow's constraints leave both free.
-     - Four-state simulation with TCK stopped; ``check_setup`` in shift and
-       capture (sign-off ``constrained``).
+     - Four-state simulation with TCK stopped, passes (run 301);
+       ``check_setup`` in shift and capture (sign-off ``constrained``),
+       passes in the early runs of both levels.
    * - L5
      - BIST started during full-rate traffic lost counter writes, tripped
        makers on March data and purged them on the live link.
@@ -95,7 +101,7 @@ First review
      - A start drains the pipelines before the collars switch, verdicts and
        purges stay low during BIST, and the valid bits and enables are clear
        at the end (second review, case 5).
-     - Bench run ``bist`` (start during the workload).
+     - Bench run ``bist`` (start during the workload), passes.
    * - B1
      - The top's tree clocks the shard pins with the spine flops, so shard
        port registers run one shard insertion late and the top's link
@@ -104,35 +110,41 @@ First review
      - The top's tree is built to each shard's insertion delay per corner
        from the shard's views. The shard's own port budgets are the top's
        less that residual and the channel.
-     - Flat-timing script at SS and FF in every mode (after routing).
+     - The top's clock report on the extracted wires: the shards' port
+       registers lie within 19 ps of the spine registers' mean at SS and
+       11 ps at FF (run 202). The flat-timing script is not written yet.
    * - B2
      - The locked ``cells`` values allow more synthesized cells than the
        sign-off command can run in one level.
      - medium
      - ``cells`` stays a ceiling. The capacity of about 110,000
        synthesized cells bounds ``LANES`` and the synthesis settings.
-     - First synthesis counts at both ``LANES`` values in runs/;
-       ``signoff validate`` on both limits files.
+     - Counts of 93,856 and 74,876 cells at the two ``LANES`` values
+       (runs 002 and 104); ``signoff validate`` passes on both limits
+       files.
    * - B3
      - About 50 ps of hold at every fakeram input, at five buffers an
        input, exceeds the 7% hold-buffer budget.
      - medium
      - SRAM clock pins are taken off the macro tree and hung on the
        register tree next to their collars. HB delay cells are allowed.
-     - Hold-buffer area script after the first clock tree (next pass).
+     - Hold buffers 0.09% of cell area in the shard (run 101) and 2.54% at
+       the top (run 202).
    * - B4
      - One source point per bump gives about 2.1% of drop at the top,
        above its 2.0% share.
      - medium
      - Each bump is given to sign-off as points on the straps under its
        pad. The split stays 0.5% in the shard and 2.0% at the top.
-     - Top IR in the fill and BIST configurations (next pass).
+     - Shard IR 0.24% on VDD and 0.25% on VSS (run 104). The top's IR in
+       the fill and BIST configurations has not been run.
    * - B5
      - The stock flow's run times would bring CI near its limit.
      - medium
      - The project places with its own flow on a faster tool, the top
        starts from the shard's views, and bench and flows run side by side.
-     - Per-stage CI times in runs/.
+     - Per-step CI times, written to ``build/ci_times.txt`` and recorded in
+       run 500.
 
 Second review
 -------------
@@ -154,7 +166,8 @@ Second review
      - The BIST start bit, like ``test_mode``, has an asynchronous clear
        from the raw ``rst_n``. No other TAP bit controls core logic.
      - Bench run ``tap`` (fills flow after ``rst_n`` with TCK never
-       clocked); gate simulation from all ones.
+       clocked) and the four-state reset run (run 301), pass. Gate
+       simulation from all ones is still to be repeated.
    * - 2
      - A fill accepted three cycles after a tripping fill latched no fence
        at the port and read the counter after the trip's write had left the
@@ -164,7 +177,7 @@ Second review
      - In every stage up to the counter write the carried fence bit is
        ORed with the live fence of the class slot and, once the group slot
        is known, with the live group-pending bit.
-     - Bench run ``fence``; Murphi protocol model.
+     - Bench run ``fence``, passes; Murphi protocol model, no error.
    * - 3
      - At full fill rate both class-table copies are read every cycle, so a
        firm purge needing firm slots from the table, or an AXI access to the
@@ -173,7 +186,8 @@ Second review
      - The firm slot of every class slot is held in flops. A configuration
        access to the class table holds the front for one cycle, which the
        pipeline model includes.
-     - Bench runs ``axi`` (accesses under full traffic) and ``trips``.
+     - Bench runs ``axi`` (accesses under full traffic) and ``trips``,
+       pass.
    * - 4
      - Counting between purge acceptance and re-arm, and the counters after
        re-arm, were undefined.
@@ -182,7 +196,7 @@ Second review
        not trip again until re-armed. A re-arm clears the tripped flag and
        invalidates the slot's counters. A re-arm before acceptance leaves
        the purge pending.
-     - Bench run ``fence``; Murphi protocol model.
+     - Bench run ``fence``, passes; Murphi protocol model, no error.
    * - 5
      - A BIST start that dropped ``firm_upd_ready`` left a firm update in a
        lane FIFO forever, so the drain never finished.
@@ -191,11 +205,54 @@ Second review
        updates, firm purges and purges keep flowing until both levels are
        empty, FIFOs included, and then all five controllers switch together.
      - Bench run ``bist`` (start one cycle after a protected fill, and
-       during the workload); Murphi protocol model.
+       during the workload), passes; Murphi protocol model, no error.
    * - 6
      - The rule to keep the ``LANES`` value nearest 70,000 instances drops
        the second lane, and half the throughput, when two lanes fit.
      - high
      - ``LANES = 2`` whenever its synthesized count fits the sign-off
        capacity, and the floorplan is sized from that count.
-     - Cell counts at both values in runs/.
+     - Cell counts at both values (runs 002 and 104).
+
+Findings of the project's own runs
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A re-arm landing while an update of the same entry is in flight let
+       that update write, and forward, counts from before the re-arm (the
+       Murphi protocol model's counterexample). The firm bank had the same
+       race on its trip.
+     - high
+     - A re-arm discards the entry's results in flight at both levels.
+     - Murphi protocol model, no error; bench runs ``fence`` and
+       ``random``, pass.
+   * - P2
+     - A fill accepted at the edge where ``bist_start`` rises could be left
+       in the port register when the collars switch.
+     - medium
+     - ``bist_idle`` also needs both readies low and no firm purge offered.
+     - Murphi protocol model, no error; bench run ``bist``, passes.
+   * - P3
+     - A membership word written at a variable base reads back from
+       synthesis as a negative shift, which the simulator of the mutation
+       check gets wrong, so words 1 to 7 of every row read zero there.
+     - medium
+     - The merge is one fixed-position multiplexer per word, in the shard
+       and at the top.
+     - Mutation check with no mutant on, passes (run 401).
+   * - P4
+     - ``scan_en`` and ``scan_out`` held the scan ports' at-speed budget,
+       which no tree and no half-cycle lockup path can meet, although
+       neither carries an at-speed transfer.
+     - medium
+     - Outside shift ``scan_en`` has 100 ps and ``scan_out`` no budget.
+     - Top placement (run 012) and routing (run 202).
