@@ -8,4 +8,11 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 011-top-placed,mmp_top,placed,-0.2533,-1.4324,,,,15803,44991,67736,,
 011-top-placed,mmp_top,placed,-0.1651,-0.4809,0.0180,,,15669,45466,66589,,
 012-top-scan-enable-budget,mmp_top,placed,0.0561,0.0000,0.0182,,,,45466,66658,,
+020-scan-first-stitch,mmp_shard,placed,,,,,,,,,,
+101-shard-clock-tree,mmp_shard,cts,,,-0.0177,,,,,,,
+102-shard-routing,mmp_shard,routed,0.0137,0.0000,0.0116,0,0,,,,,
+103-shard-core-and-scan,mmp_shard,routed,0.0305,0.0000,0.0163,0,0,,,,,
+104-shard-power-grid,mmp_shard,routed,0.0155,0.0000,0.0160,0,0,22950,93856,110380,,
+200-top-clock-tree,mmp_top,cts,,,,,,,,,,
+201-top-routed,mmp_top,routed,-0.2430,,0.0120,few edges,0,,,,,
 202-top-rerouted,mmp_top,routed,0.0006,0.0000,0.0101,few edges,0,,57595,346533,,
