@@ -464,17 +464,17 @@ module mmp_tb;
     fill_queue[s].push_back(item);
   endtask
 
-  task automatic push_checked(int s, bit [127:0] data, bit [9:0] want, bit [9:0] care, longint at = 0);
+  task automatic push_checked(int s, bit [127:0] data, bit [9:0] want, bit [9:0] care, longint at = 0, int gap = 0);
     fill_item_t item;
     item.data = data;
-    item.gap = 0;
+    item.gap = gap;
     item.at = at;
     item.check = 1;
     item.want = want;
     item.care = care;
     item.after_axi = axiq.queued;
     if (fill_queue[s].size() == 0 && !fill_valid[s])
-      gap_left[s] = 0;
+      gap_left[s] = gap;
     fill_queue[s].push_back(item);
   endtask
 

@@ -382,8 +382,18 @@
       rearm_all();
     end
 
-    // every stream into one firm bank, so the firm banks push back
-    for (int s = 0; s < 4; s++) begin
+    // Every stream into one firm bank, so the firm banks push back. Firm 0 of shard 0 slot 48
+    // trips on exactly its 100th update, which fails if the lane's FIFO lets one go.
+    open_profile(0, 4);
+    set_firm_profile(4, '1, 99, '1);
+    set_class(0, 48, 4, 4, 0);
+    write_firm_from_table(0);
+    for (int i = 0; i < 400; i++) begin
+      ts_now[0] += 2;
+      push_fill(0, make_fill(ts_now[0], 1, 1, 8'(48 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60),
+                             1, 8'(49 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60)));
+    end
+    for (int s = 1; s < 4; s++) begin
       k[s] = default_knobs();
       k[s].ts_step = 2;
       for (int c = 48; c < 56; c += 2)
@@ -393,7 +403,11 @@
       gen_fills(s, 400, k[s]);
     end
     settle();
+    check_state(0);
     check_state(1);
+    check_firm_tripped();
+    if (!model.firm_tripped[0])
+      fail("firm 0 did not trip on its 100th update");
   endtask
 
   // trips
@@ -1364,4 +1378,180 @@
       rearm_firm(9);
     end
     set_class(0, 1, 0, 0, 9);
+
+    test_sweeps();
+  endtask
+
+  // sweeps of shard 0 over slots, groups and counter ends, each from a fresh core
+
+  bit [31:0] sweep_time;
+
+  task automatic sweep_start(int profile, bit [31:0] class_window);
+    axi_flush();
+    core_reset_pulse(4);
+    purge_mode[0] = PURGE_ON;
+    set_firm_profile(profile, '1, '1, '1);
+    set_class_profile(0, profile, class_window, '1, '1, '1, '1);
+    set_group_profile(0, profile, '1, '1, '1, '1, '1);
+  endtask
+
+  function automatic bit [127:0] party_fill(int party, int slot, bit [15:0] qty, bit [15:0] size, bit [14:0] delta);
+    sweep_time++;
+    if (party == 0)
+      return make_fill(sweep_time, qty, 1, 8'(slot), size, delta, 0, 0, 0, 0);
+    return make_fill(sweep_time, qty, 0, 0, 0, 0, 1, 8'(slot), size, delta);
+  endfunction
+
+  function automatic bit [127:0] pair_fill(int slot0, int slot1, bit [15:0] qty, bit [15:0] size,
+                                           bit [14:0] delta0, bit [14:0] delta1);
+    sweep_time++;
+    return make_fill(sweep_time, qty, 1, 8'(slot0), size, delta0, 1, 8'(slot1), size, delta1);
+  endfunction
+
+  function automatic bit [9:0] party_want(int party, bit [4:0] result);
+    return (party == 0) ? {5'b0, result} : {result, 5'b0};
+  endfunction
+
+  // one slot in its own group, with the membership row where the group can trip
+  function automatic void sweep_slot(int slot, int profile, int group, bit member);
+    set_class(0, slot, profile, group, 256 + slot % 16);
+    if (member)
+      write_group_bitmap(0, group, 256'(1) << slot);
+    enable_slot(0, slot);
+  endfunction
+
+  task automatic test_sweeps();
+    int groups[$];
+    bit [4:0] want;
+    bit [4:0] want0;
+    bit [4:0] want1;
+
+    // every class slot trips on its first fill, alone in the purge queue
+    sweep_time = 32'h100;
+    sweep_start(6, '1);
+    axi_write(shard_reg(0, 'h800 + 'h40 * 6 + 4), 0);
+    for (int c = 0; c < 256; c++)
+      set_class(0, c, 6, c, 256 + c % 16);
+    for (int w = 0; w < 8; w++)
+      set_enables(0, w, '1);
+    for (int c = 0; c < 256; c++)
+      push_checked(0, party_fill(c % 2, c, 1, 1, 0), party_want(c % 2, TRIPPED), '1, 0, 14);
+    settle();
+    check_state(0);
+
+    // The SRAM entries still hold a count of 1, which the reset must have made invalid. The
+    // fourth fill in the window trips a count limit of 3 on either bank and either lane.
+    sweep_start(6, '1);
+    axi_write(shard_reg(0, 'h800 + 'h40 * 6 + 4), 3);
+    for (int w = 0; w < 8; w++)
+      set_enables(0, w, '1);
+    for (int round = 0; round < 4; round++) begin
+      want = (round == 3) ? TRIPPED : COUNTED;
+      for (int i = 0; i < 128; i++)
+        if (i % 2)
+          push_checked(0, pair_fill(2 * i + 1, 2 * i, 1, 1, 0, 0), {want, want}, '1);
+        else
+          push_checked(0, pair_fill(2 * i, 2 * i + 1, 1, 1, 0, 0), {want, want}, '1);
+    end
+    settle();
+    check_state(0);
+
+    // group trips over every range of the group index, each purging both members once
+    groups = '{5, 36, 70, 100, 140, 170, 250, 210, 242};
+    sweep_start(7, '1);
+    axi_write(shard_reg(0, 'h800 + 'h40 * 7 + 36), 0);
+    foreach (groups[i]) begin
+      set_class(0, groups[i], 7, groups[i], 300);
+      set_class(0, groups[i] ^ 1, 7, groups[i], 301);
+      write_group_bitmap(0, groups[i], (256'(1) << groups[i]) | (256'(1) << (groups[i] ^ 1)));
+      enable_slot(0, groups[i]);
+      enable_slot(0, groups[i] ^ 1);
+    end
+    foreach (groups[i])
+      push_checked(0, party_fill(groups[i] % 2, groups[i], 1, 1, 0), party_want(groups[i] % 2, TRIPPED), '1, 0, 20);
+    settle();
+    check_state(0);
+
+    // after acceptance the members count unarmed, and after the re-arm the group trips again
+    foreach (groups[i])
+      push_checked(0, party_fill(1 - groups[i] % 2, groups[i] ^ 1, 1, 1, 0), party_want(1 - groups[i] % 2, UNARMED), '1);
+    settle();
+    foreach (groups[i])
+      rearm_group(0, groups[i]);
+    check_state(0);
+    foreach (groups[i])
+      push_checked(0, party_fill(1 - groups[i] % 2, groups[i] ^ 1, 1, 1, 0), party_want(1 - groups[i] % 2, TRIPPED), '1, 0, 20);
+    settle();
+    check_state(0);
+
+    // A percentage at the limit passes and one above it trips. The class window is zero, so
+    // every fill starts a window of its own.
+    sweep_start(8, 0);
+    for (int i = 0; i < 40; i++)
+      sweep_slot(16 + i, 8, 16 + i, 0);
+    for (int i = 0; i < 40; i++) begin
+      int size;
+      int qty;
+      int percent;
+      case (i % 8)
+        0: size = 1 + $urandom % 255;
+        1: size = 256 + $urandom % 3840;
+        2: size = 4096 + $urandom % 61440;
+        3: size = 0;
+        default: size = 1 + $urandom % 65535;
+      endcase
+      if (i % 8 == 4)
+        qty = size + $urandom % 100;
+      else
+        qty = (size + 255) / 256 + $urandom % (size + 1 - (size + 255) / 256);
+      qty = (qty < 1) ? 1 : (qty > 65535) ? 65535 : qty;
+      percent = (size == 0) ? 256 : (((qty < size) ? qty : size) * 256) / size;
+      axi_write(shard_reg(0, 'h800 + 'h40 * 8 + 8), percent);
+      push_checked(0, party_fill(i % 2, 16 + i, 16'(qty), 16'(size), 0), party_want(i % 2, COUNTED), '1);
+      axi_write(shard_reg(0, 'h800 + 'h40 * 8 + 8), percent - 1);
+      push_checked(0, party_fill(i % 2, 16 + i, 16'(qty), 16'(size), 0), party_want(i % 2, TRIPPED), '1);
+    end
+    settle();
+
+    // Group delta sums held at the signed 32-bit ends. A limit of 2^31 - 2 trips at either end
+    // and 2^31 - 1 only at the negative end. A sum held at the top must come back down from 2^31 - 1.
+    sweep_start(9, '1);
+    set_firm_profile(10, '1, '1, '1);
+    set_class_profile(0, 10, '1, '1, '1, '1, '1);
+    set_group_profile(0, 10, '1, '1, '1, '1, 32'h7FFF_FFFF);
+    axi_write(shard_reg(0, 'h800 + 'h40 * 9 + 48), 32'h7FFF_FFFE);
+    for (int c = 64; c < 70; c++)
+      sweep_slot(c, (c == 64 || c == 65 || c == 68) ? 9 : 10, c, 1);
+    for (int round = 0; round < 3; round++) begin
+      want = (round == 2) ? TRIPPED : COUNTED;
+      push_checked(0, pair_fill(64, 65, 16'hFFFF, 0, 15'h3FFF, 15'h3FFF), {want, want}, '1);
+      push_checked(0, pair_fill(66, 67, 16'hFFFF, 0, 15'h3FFF, 15'h4000), {want, COUNTED}, '1);
+      push_checked(0, pair_fill(68, 69, 16'hFFFF, 0, 15'h4000, 15'h3FFF), {COUNTED, want}, '1);
+    end
+    push_checked(0, pair_fill(66, 69, 16'hFFFF, 0, 15'h4000, 15'h4000), {COUNTED, COUNTED}, '1);
+    settle();
+
+    // group percentage sums saturate at 65535: a limit of 65534 trips on the 256th full fill
+    // and 65535 never does
+    sweep_start(11, '1);
+    set_firm_profile(12, '1, '1, '1);
+    set_class_profile(0, 12, '1, '1, '1, '1, '1);
+    set_group_profile(0, 12, '1, '1, 16'hFFFF, '1, '1);
+    axi_write(shard_reg(0, 'h800 + 'h40 * 11 + 40), 16'hFFFE);
+    sweep_slot(70, 12, 70, 1);
+    sweep_slot(71, 11, 71, 1);
+    sweep_slot(72, 11, 72, 1);
+    sweep_slot(73, 12, 73, 1);
+    for (int i = 0; i < 257; i++) begin
+      want0 = COUNTED;
+      want1 = (i == 255) ? TRIPPED : COUNTED;
+      push_checked(0, pair_fill(70, 71, 1, 0, 0, 0), {want1, want0}, (i > 255) ? 10'b00000_11111 : '1);
+      push_checked(0, pair_fill(72, 73, 1, 0, 0, 0), {want0, want1}, (i > 255) ? 10'b11111_00000 : '1);
+    end
+    settle();
+
+    // the sums held at 65535 trip as soon as the limit drops below it
+    axi_write(shard_reg(0, 'h800 + 'h40 * 12 + 40), 16'hFFFE);
+    push_checked(0, pair_fill(70, 73, 1, 0, 0, 0), {TRIPPED, TRIPPED}, '1);
+    settle();
   endtask
