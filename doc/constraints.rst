@@ -119,7 +119,7 @@ Top budgets
      - 4000 ps in shift, 360 ps in the other modes
    * - ``scan_out``
      - ``clk``
-     - 4000 ps in shift, 0 ps in the other modes
+     - 4000 ps in shift, 100 ps in the other modes
    * - ``scan_en``
      - ``clk``
      - 4000 ps in shift, 100 ps in the other modes
@@ -273,12 +273,16 @@ the other modes, which repeat the values of the SDC:
      - func, capture, bist
      - 0, 0.1
      - 10
+   * - ``scan_out*``
+     - func, capture, bist
+     - 0, 0.1
+     - 10
    * - ``scan_in*``
      - func, capture, bist
      - 0, 0.36
      - 10
 
-``scan_out`` is left at the ``*`` entry (0 ns) outside shift. Each shard
+``scan_out`` has 100 ps outside shift. Each shard
 drives it from a lockup latch that opens half a cycle after the clock edge,
 about 330 ps late, and no at-speed transfer leaves on it, so the routed top
 missed a 360 ps budget by up to 212 ps (run 201) on a path that carries no

@@ -60,6 +60,11 @@ buffers (2.54% of cell area, limit under 7%) and 13.27% SLVT cells (limit
 
 .. image:: img/202-top-routed.png
 
+After this run, the top's early sign-off run failed its ``sdc`` check on
+the zero output delay (``scan_out[0] ... [0, 0] ns as written at SS (max
+above 0)``), so ``scan_out`` now has 100 ps outside shift. The layout of
+this run was made with 0 ps on it.
+
 The slack figures are the flow's own. Sign-off's slack, electrical and
 clocks checks were not run on this layout, nor the top's IR drop. Global
 routing still ends with a few gcell edges over their capacity at the south

@@ -81,6 +81,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.36]

@@ -16,5 +16,5 @@ source [file join $here axi.sdc]
 source [file join $here tap.sdc]
 set scan_budget 360
 set scan_enable_budget 100
-set scan_out_budget 0
+set scan_out_budget 100
 source [file join $here test.sdc]

@@ -16,6 +16,6 @@ set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan_out leaves each shard through a lockup latch that opens half a cycle after the edge, and
-# carries data only in shift; outside shift it is held to the period alone
+# carries data only in shift; outside shift its budget is short
 set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
