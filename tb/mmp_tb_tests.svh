@@ -382,32 +382,34 @@
       rearm_all();
     end
 
-    // Every stream into one firm bank, so the firm banks push back. Firm 0 of shard 0 slot 48
-    // trips on exactly its 100th update, which fails if the lane's FIFO lets one go.
-    open_profile(0, 4);
-    set_firm_profile(4, '1, 99, '1);
-    set_class(0, 48, 4, 4, 0);
-    write_firm_from_table(0);
-    for (int i = 0; i < 400; i++) begin
-      ts_now[0] += 2;
-      push_fill(0, make_fill(ts_now[0], 1, 1, 8'(48 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60),
-                             1, 8'(49 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60)));
+    // Every stream into firm bank 0, so the firm banks push back on every lane of every shard.
+    // Each of slots 48 to 55 feeds a firm of its own that trips on exactly its 100th update of
+    // quantity 8197, which fails if a lane's FIFO loses or repeats an update or a quantity bit is lost.
+    set_firm_profile(4, '1, 100 * 8197 - 1, '1);
+    for (int s = 0; s < 4; s++) begin
+      open_profile(s, 4);
+      for (int c = 48; c < 56; c++)
+        set_class(s, c, 4, 4 + (c % 2), 128 * s + 8 * (c - 48));
     end
-    for (int s = 1; s < 4; s++) begin
-      k[s] = default_knobs();
-      k[s].ts_step = 2;
-      for (int c = 48; c < 56; c += 2)
-        k[s].slots0.push_back(c);
-      for (int c = 49; c < 56; c += 2)
-        k[s].slots1.push_back(c);
-      gen_fills(s, 400, k[s]);
-    end
+    for (int s = 0; s < 4; s++)
+      for (int c = 48; c < 56; c++) begin
+        write_firm_from_table(128 * s + 8 * (c - 48));
+        rearm_firm(128 * s + 8 * (c - 48));
+      end
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 400; i++) begin
+        ts_now[s] += 2;
+        push_fill(s, make_fill(ts_now[s], 8197, 1, 8'(48 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60),
+                               1, 8'(49 + 2 * (i % 4)), 16'($urandom % 400), 15'($urandom % 60)));
+      end
     settle();
-    check_state(0);
-    check_state(1);
+    for (int s = 0; s < 4; s++)
+      check_state(s);
     check_firm_tripped();
-    if (!model.firm_tripped[0])
-      fail("firm 0 did not trip on its 100th update");
+    for (int s = 0; s < 4; s++)
+      for (int c = 48; c < 56; c++)
+        if (!model.firm_tripped[128 * s + 8 * (c - 48)])
+          fail($sformatf("firm %0d of shard %0d slot %0d did not trip on its 100th update", 128 * s + 8 * (c - 48), s, c));
   endtask
 
   // trips
@@ -436,6 +438,7 @@
   endtask
 
   task automatic test_trips();
+    int readback[6] = '{1, 65, 160, 167, 257, 449};
     longint t;
     int firm_a;
     int firm_b;
@@ -591,6 +594,63 @@
     check_firm_tripped();
     for (int s = 0; s < 4; s++)
       check_state(s);
+
+    // Firms 1 and 65 share bank 1 and differ in address bit 3, and firms 160 to 167 sit at
+    // address 20 of every bank. Firm 300's bitmap is written last before each trip, so a trip
+    // that reads the membership at the configuration address sends the wrong groups.
+    open_profile(3, 5);
+    set_firm_profile(5, '1, 450, '1);
+    for (int b = 0; b < 8; b++) begin
+      set_class(3, 70 + b, 5, 30 + b, 160 + b);
+      write_group_bitmap(3, 30 + b, 256'(1) << (70 + b));
+      write_firm_bitmap(160 + b, 256'(1) << (30 + b));
+      enable_slot(3, 70 + b);
+    end
+    set_class(3, 60, 5, 20, 65);
+    set_class(3, 61, 5, 21, 1);
+    write_group_bitmap(3, 20, 256'(1) << 60);
+    write_group_bitmap(3, 21, 256'(1) << 61);
+    enable_slot(3, 60);
+    enable_slot(3, 61);
+    write_firm_bitmap(1, 256'(1) << 21);
+    write_firm_bitmap(65, 256'(1) << 20);
+    write_firm_bitmap(257, {8{32'h8421_0F3C}});
+    write_firm_bitmap(449, {8{32'h3C0F_1248}});
+    foreach (readback[i])
+      for (int w = 0; w < 8; w++)
+        axi_check(top_reg('h8000 + 'h20 * readback[i] + 4 * w));
+    write_firm_bitmap(300, 0);
+    push_fill(3, make_fill(32'h3000, 400, 1, 60, 10, 0, 0, 0, 0, 0));
+    push_fill(3, make_fill(32'h3001, 100, 1, 61, 10, 0, 0, 0, 0, 0));
+    settle();
+    check_firm_tripped();
+    write_firm_bitmap(300, 0);
+    push_fill(3, make_fill(32'h3002, 351, 1, 61, 10, 0, 0, 0, 0, 0));
+    push_fill(3, make_fill(32'h3003, 51, 1, 60, 10, 0, 0, 0, 0, 0));
+    for (int b = 0; b < 8; b += 2)
+      push_fill(3, make_fill(32'h3004 + b, 451, 1, 8'(70 + b), 10, 0, 1, 8'(71 + b), 10, 0));
+    settle();
+    check_firm_tripped();
+    check_state(3);
+    for (int f = 0; f < 8; f++)
+      if (!model.firm_tripped[160 + f])
+        fail($sformatf("firm %0d did not trip", 160 + f));
+
+    // a re-arm in shard 3 as its last access: counting restarts and the third fill trips
+    set_class_profile(3, 6, '1, 2, '1, '1, '1);
+    set_group_profile(3, 6, '1, '1, '1, '1, '1);
+    set_firm_profile(6, '1, '1, '1);
+    set_class(3, 80, 6, 40, 2);
+    write_group_bitmap(3, 40, 256'(1) << 80);
+    enable_slot(3, 80);
+    push_fill(3, make_fill(32'h3100, 1, 1, 80, 10, 0, 0, 0, 0, 0));
+    settle();
+    rearm_class(3, 80);
+    push_checked(3, make_fill(32'h3101, 1, 1, 80, 10, 0, 0, 0, 0, 0), 10'b00000_00011, '1);
+    push_checked(3, make_fill(32'h3102, 1, 1, 80, 10, 0, 0, 0, 0, 0), 10'b00000_00011, '1);
+    push_checked(3, make_fill(32'h3103, 1, 1, 80, 10, 0, 0, 0, 0, 0), 10'b00000_01011, '1);
+    settle();
+    check_state(3);
   endtask
 
   // fence
@@ -1122,6 +1182,12 @@
         gen_fills(s, 100, k);
     settle();
     check_state(0);
+
+    // a second bist on an idle block, ended through the register
+    if (fault_index < 0) begin
+      bist_run(-1, 0);
+      expect_fresh_after_bist();
+    end
   endtask
 
   task automatic test_bist_fault();
@@ -1426,18 +1492,27 @@
     bit [4:0] want0;
     bit [4:0] want1;
 
-    // every class slot trips on its first fill, alone in the purge queue
+    // every class slot of every shard trips on its first fill, alone in the purge queue, once
+    // from each lane with a core reset in between
     sweep_time = 32'h100;
-    sweep_start(6, '1);
-    axi_write(shard_reg(0, 'h800 + 'h40 * 6 + 4), 0);
-    for (int c = 0; c < 256; c++)
-      set_class(0, c, 6, c, 256 + c % 16);
-    for (int w = 0; w < 8; w++)
-      set_enables(0, w, '1);
-    for (int c = 0; c < 256; c++)
-      push_checked(0, party_fill(c % 2, c, 1, 1, 0), party_want(c % 2, TRIPPED), '1, 0, 14);
-    settle();
-    check_state(0);
+    for (int pass = 0; pass < 2; pass++) begin
+      sweep_start(6, '1);
+      for (int s = 0; s < 4; s++) begin
+        set_class_profile(s, 6, '1, 0, '1, '1, '1);
+        set_group_profile(s, 6, '1, '1, '1, '1, '1);
+        if (pass == 0)
+          for (int c = 0; c < 256; c++)
+            set_class(s, c, 6, c, 256 + c % 16);
+        for (int w = 0; w < 8; w++)
+          set_enables(s, w, '1);
+      end
+      for (int s = 0; s < 4; s++)
+        for (int c = 0; c < 256; c++)
+          push_checked(s, party_fill((c + s + pass) % 2, c, 1, 1, 0), party_want((c + s + pass) % 2, TRIPPED), '1, 0, 14);
+      settle();
+      for (int s = 0; s < 4; s++)
+        check_state(s);
+    end
 
     // The SRAM entries still hold a count of 1, which the reset must have made invalid. The
     // fourth fill in the window trips a count limit of 3 on either bank and either lane.
