@@ -3,8 +3,8 @@ EQCHECK_TARGETS := eqcheck eqcheck-shard eqcheck-top eqcheck-selftest
 # Each level reads its own flow configuration, whose names clash, so it runs in a make of its own.
 ifndef EQ_LEVEL
 
-SHARD_LAYOUT_STAGE ?= repair
-TOP_LAYOUT_STAGE ?= repair
+SHARD_LAYOUT_STAGE ?= final
+TOP_LAYOUT_STAGE ?= final
 
 .PHONY: $(EQCHECK_TARGETS)
 eqcheck: eqcheck-shard eqcheck-top
