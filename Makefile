@@ -4,22 +4,43 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := mmp_shard mmp_top
 
-.PHONY: all ci ci-function ci-flow shard top early check-floorplan selftests equivalence fourstate \
-        function model unit clean
+.PHONY: all ci ci-function ci-flow shard top early routed bumps handoff check-floorplan selftests equivalence \
+        fourstate function model unit clean
 
 all: top
 
-# layout of each level, synthesis to placement
+# layout of each level, synthesis to GDS; the top reads the routed shard's views
 shard:
-	$(MAKE) -f tools/flow.mk place views
+	$(MAKE) -f tools/flow.mk final
 
 top: shard
-	$(MAKE) -f tools/top.mk top-place
+	$(MAKE) -f tools/top.mk top-route top-gds
 
 # constraints and taps of each placed level, before routing
 early: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def
 	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def
+
+# the routed levels: macros, supplies, routing and slack, with signoff/pending's rows
+ROUTED_CHECKS := macros,grid,routing,slack
+routed: top
+	$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard
+	$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top
+
+# hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints
+handoff: top
+	@mkdir -p build/handoff/mmp_shard build/handoff/mmp_top
+	cp build/mmp_shard/views/mmp_shard.{gds,lef,v,sdc} build/mmp_shard/views/mmp_shard_{SS,TT,FF}.{lib,spef} \
+	  build/handoff/mmp_shard/
+	cp build/mmp_top/final.gds build/handoff/mmp_top/mmp_top.gds
+	cp build/mmp_top/final.v build/handoff/mmp_top/mmp_top.v
+	cp build/mmp_top/final.spef build/handoff/mmp_top/mmp_top.spef
+	cp build/mmp_top/final.sdc build/handoff/mmp_top/mmp_top.sdc
+
+# the bumps that the top's sign-off reads are those of its power grid
+bumps: top
+	$(MAKE) -f tools/top.mk top-bumps
+	cmp build/mmp_top/power_sources.toml signoff/mmp_top.bumps.toml
 
 check-floorplan: top
 	$(MAKE) -f scripts/check_floorplan.mk check-floorplan
@@ -56,6 +77,8 @@ ci:
 	$(call STEP,$(MAKE) selftests,selftests)
 	$(call STEP,$(MAKE) -j2 ci-function ci-flow,function-and-flow)
 	$(call STEP,$(MAKE) check-floorplan,floorplan)
+	$(call STEP,$(MAKE) bumps,bumps)
+	$(call STEP,$(MAKE) routed,routed)
 	$(call STEP,$(MAKE) equivalence,equivalence)
 	$(call STEP,$(MAKE) fourstate,fourstate)
 	$(call STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def,early-shard)

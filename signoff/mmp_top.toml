@@ -1,10 +1,11 @@
-include = "signoff/mmp_top.limits.toml"
+include = ["signoff/mmp_top.limits.toml", "signoff/mmp_top.bumps.toml"]
 design = "designs/mmp_top.json"
 patience = 3
 
 [files]
 synth = "build/mmp_top/synth/mmp_top.v"
-def = "build/mmp_top/repair.def"
+def = "build/mmp_top/final.def"
+gds = "build/mmp_top/final.gds"
 
 [[mode]]
 name = "func"

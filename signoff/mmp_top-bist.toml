@@ -1,0 +1,6 @@
+include = ["signoff/mmp_top.toml"]
+name = "mmp_top-bist"
+
+[power]
+mode = "bist"
+workload = "test=bist"
