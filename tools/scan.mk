@@ -13,7 +13,8 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 SCAN_SCRIPTS := flow/scan/stitch_run.tcl flow/scan/chains.tcl
 
-.PHONY: scan-stitch scan-stitch-check scan-shift-sim scan-shift-sim-selftest
+.PHONY: scan-stitch scan-stitch-check scan-shift-sim scan-shift-sim-selftest final-shift-sim final-shift-sim-selftest \
+        final-cell-reports final-cell-reports-selftest
 
 # stitch copies of the flows' global placements, legalize them as detailed placement will and
 # write DEF and netlist. the flows' own databases are only read.
@@ -74,3 +75,59 @@ scan-shift-sim-selftest: $(SIM_DIR)/cells.v
 	  && grep -q 'scan shift failed on chain 2' $(SIM_DIR)/selftest.log \
 	  && ! grep -q 'scan shift failed on chain [03]' $(SIM_DIR)/selftest.log
 	@echo "scan-shift-sim-selftest: the bench failed on chains 1 and 2 as expected"
+
+# routed levels: the shift through the final netlists with the summaries of the final chain map,
+# and the clock and cell reports of the final stage
+FINAL_BUILD ?= build/final_checks
+SHARD_FINAL_NETLIST ?= build/mmp_shard/views/mmp_shard.v
+TOP_FINAL_NETLIST ?= build/mmp_top/final.v
+SHARD_FINAL_ODB ?= build/mmp_shard/final.odb
+TOP_FINAL_ODB := build/mmp_top/final.odb
+FINAL_SIM := $(MAKE) --no-print-directory -f tools/scan.mk SCAN_BUILD=$(FINAL_BUILD) \
+  SHARD_NETLIST=$(SHARD_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
+inputs = @for file in $(1); do test -s $$file || { echo "FAIL missing input $$file"; exit 1; }; done
+
+final-shift-sim:
+	$(call inputs,$(SHARD_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(FINAL_BUILD)/shard/chains.tsv $(FINAL_BUILD)/top/chains.tsv)
+	@$(FINAL_SIM) scan-shift-sim
+
+final-shift-sim-selftest:
+	$(call inputs,$(SHARD_FINAL_NETLIST) $(FINAL_BUILD)/shard/chains.tsv)
+	@$(FINAL_SIM) scan-shift-sim-selftest
+
+# The shard's report extracts the wires beside its layout, so it reads the routed shard through a
+# link in FINAL_BUILD. The top's target would rebuild a stage whose inputs have changed, and -o
+# keeps make off them, so the routed top is only read.
+SHARD_REPORT = $(MAKE) --no-print-directory -f tools/flow.mk cell_report REPORT_SOURCE=final \
+  LAYPNR="$(LAYPNR) -threads $(SCAN_THREADS)" BUILD=$(1)
+TOP_REPORT = $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 top-clock-report -o $(TOP_FINAL_ODB) \
+  CLOCK_REPORT_SOURCE=final REPORTS=$(1) LOGS=$(1)
+
+final-cell-reports:
+	$(call inputs,$(SHARD_FINAL_ODB) $(TOP_FINAL_ODB) $(basename $(TOP_FINAL_ODB)).spef)
+	@mkdir -p $(FINAL_BUILD)/shard $(FINAL_BUILD)/top
+	@ln -sfn $(abspath $(SHARD_FINAL_ODB)) $(FINAL_BUILD)/shard/final.odb
+	@rm -f $(FINAL_BUILD)/shard/reports/final_*.txt $(FINAL_BUILD)/top/clock_final.txt
+	@status=0; \
+	$(call SHARD_REPORT,$(FINAL_BUILD)/shard) REPORT_PARASITICS=extract || status=1; \
+	$(call TOP_REPORT,$(FINAL_BUILD)/top) || status=1; \
+	exit $$status
+
+# limits below the figures must fail: hold-buffer area and SLVT share in the shard at FF, and
+# those two and the eight shard offsets at the top
+final-cell-reports-selftest:
+	$(call inputs,$(SHARD_FINAL_ODB) $(TOP_FINAL_ODB) $(basename $(TOP_FINAL_ODB)).spef)
+	@mkdir -p $(FINAL_BUILD)/selftest/shard
+	@ln -sfn $(abspath $(SHARD_FINAL_ODB)) $(FINAL_BUILD)/selftest/shard/final.odb
+	@! $(call SHARD_REPORT,$(FINAL_BUILD)/selftest/shard) REPORT_CORNERS=FF MAX_HOLD_BUFFER_PCT=0 MAX_SLVT_PCT=0 \
+	  > $(FINAL_BUILD)/selftest/shard.txt 2>&1
+	@grep '^FAIL' $(FINAL_BUILD)/selftest/shard.txt
+	@grep -q '^FAIL hold-buffer area .* is not under 0%' $(FINAL_BUILD)/selftest/shard.txt \
+	  && grep -q '^FAIL SLVT share .* is over 0%' $(FINAL_BUILD)/selftest/shard.txt
+	@! $(call TOP_REPORT,$(FINAL_BUILD)/selftest) CLOCK_OFFSET_LIMIT=0 MAX_HOLD_BUFFER_PCT=0 MAX_SLVT_PCT=0 \
+	  > $(FINAL_BUILD)/selftest/top.txt 2>&1
+	@grep '^FAIL' $(FINAL_BUILD)/selftest/top.txt
+	@test "$$(grep -c '^FAIL u_shard[0-3] port registers' $(FINAL_BUILD)/selftest/top.txt)" -eq 8 \
+	  && grep -q '^FAIL hold buffers' $(FINAL_BUILD)/selftest/top.txt \
+	  && grep -q '^FAIL SLVT cells' $(FINAL_BUILD)/selftest/top.txt
+	@echo "final-cell-reports-selftest: both reports failed on the lowered limits as expected"
