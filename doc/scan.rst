@@ -201,6 +201,79 @@ late and would otherwise take the new value of the flop before it. The top start
 states, because its TAP leaves reset by TMS alone and stays unknown from an unknown start in a
 four-state run.
 
+Routed layouts
+--------------
+
+The same checks run on the routed levels as ``final-checks`` in ``scripts/final_checks.mk``. The
+chain map reads ``build/mmp_shard/final.def`` and ``build/mmp_top/final.def``, and its summaries
+drive the shift simulation of the final netlists, ``build/mmp_shard/views/mmp_shard.v`` and
+``build/mmp_top/final.v`` (both written by the flows without fill and tap cells). The floorplan
+check reads the two routed DEFs, and the cell and clock reports read the ``final`` stage of each
+level at SS and FF on extracted wires. Every part runs even when another one fails, a missing
+input fails its part, and the results go to ``build/final_checks``.
+
+On a routed DEF the floorplan check also fails when the DEF holds no signal wiring, and it checks
+every wire segment and via against the routing layers and the keep-out. The shard's utilization
+is only reported there, because the target sizes the core for the placed cells, and the clock
+tree, hold repair and routed repair add cells to that fixed core afterwards.
+
+``final-checks-selftest`` runs the selftests of the chain map, the floorplan check (with a routed
+bad case that has a wire across the keep-out and a via up to M8), the shift bench on the final
+shard netlist, and the cell and clock reports with limits below their figures.
+
+The checks were run on 2026-12-22 on the layouts built from commit ``1c46e70``, and every part
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed result
+     - limit
+   * - shard segments
+     - 4 of 4,512 flops, longest hop 17.98 um
+     - 30 um
+   * - chains
+     - 16 of 5,065 or 5,066 flops (553 or 554 in the top), 0.02% apart
+     - 1%
+   * - lockup latches
+     - 33 (16 into the shards, 16 ahead of the shards' ``scan_out``, one at the change from
+       ``aclk`` to ``clk`` in chain 6)
+     -
+   * - longest top hop
+     - 158.49 um, in the ``aclk`` run of chain 6
+     - none
+   * - cells off the chains
+     - 776 on ``tck`` and the 4 reset synchronizer stages
+     -
+   * - shift simulation
+     - no mismatch on any of the 4 shard chains (4,556 bits each) or the 16 top chains (5,146 or
+       5,147 bits each)
+     -
+   * - shard utilization
+     - 66.0% (63.7% on the placed DEF)
+     - 62 +/- 3% at placement
+   * - widest channel
+     - 11.536 um
+     - 12 um
+   * - keep-out
+     - no cell, pin or signal wire
+     -
+   * - signal routing
+     - none above M6 in the shard and M7 in the top
+     -
+   * - SLVT share
+     - 12.88% in the shard, 15.01% in the top
+     - 28%
+   * - hold buffers
+     - 6,964 in the shard (2.58% of cell area), 1,854 in the top (1.46%)
+     - under 7%
+   * - shard port registers from the spine registers' mean
+     - -17.2 to -12.2 ps at SS, +0.2 to +11.1 ps at FF
+     - 30 ps
+
+The shift simulation has no delays, so it shows the chains' connections and not their timing.
+
 Running
 -------
 
@@ -214,6 +287,13 @@ The commands are in ``tools/scan.mk``:
    make -f tools/scan.mk check-chains-selftest    # the check must fail on tests/cases/scan_chains_bad
    make -f tools/scan.mk scan-shift-sim-selftest  # the bench must fail on a wrong chain summary
 
-Everything is written under ``build/scan``. ``SHARD_NETLIST``, ``TOP_NETLIST``, ``SHARD_CHAINS``
+The checks of the routed levels are in ``scripts/final_checks.mk``:
+
+.. code-block:: sh
+
+   make -f scripts/final_checks.mk final-checks           # every part on the routed levels
+   make -f scripts/final_checks.mk final-checks-selftest  # every part must fail on its bad input
+
+Everything else is written under ``build/scan``. ``SHARD_NETLIST``, ``TOP_NETLIST``, ``SHARD_CHAINS``
 and ``TOP_CHAINS`` point the simulation at other netlists, for example the final ones with a chain
 map made from the final DEFs.

@@ -196,17 +196,36 @@ def read_blockage(design, statement):
 
 
 def read_net(design, statement):
+    """Wire segments of a routed net, each via taken as a point on its upper layer."""
     match = re.match(r"- (\S+)", statement)
     if not match:
         raise Unparsed(f"NETS: {statement[:80]}")
-    for wire in re.finditer(r"(?:ROUTED|NEW) (\w+) (?:TAPER )?(?:STYLE \d+ )?((?:\( [^)]* \) ?(?:\w+ )?)+)", statement):
-        layer = wire.group(1)
-        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", wire.group(2))
+    for wire in re.finditer(r"(?:ROUTED|NEW) (\w+) (?:TAPER )?(?:STYLE \d+ )?((?:\( [^)]* \) ?(?:(?!NEW )\w+ ?)?)+)",
+                           statement):
+        net, layer = match.group(1), wire.group(1)
         x, y = None, None
-        for px, py in points:
-            x = x if px == "*" else int(px)
-            y = y if py == "*" else int(py)
-            design["wires"].append((match.group(1), layer, x, y))
+        alone = False
+        for point, word in re.findall(r"\( ([^)]*) \)|(\S+)", wire.group(2)):
+            values = point.split()
+            if word == "RECT" or len(values) == 4:
+                continue
+            if word:
+                via = re.match(r"(?i)via(\d)_?(\d)", word)
+                if not via or x is None:
+                    raise Unparsed(f"NETS: via {word} of {net}")
+                design["wires"].append((net, f"M{max(via.groups())}", x, y, x, y))
+                alone = False
+                continue
+            if len(values) not in (2, 3):
+                raise Unparsed(f"NETS: point ( {point} ) of {net}")
+            start = (x, y)
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            alone = start == (None, None)
+            if not alone:
+                design["wires"].append((net, layer, *start, x, y))
+        if alone:
+            design["wires"].append((net, layer, x, y, x, y))
 
 
 SECTION_READERS = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": read_blockage, "NETS": read_net}
@@ -235,6 +254,9 @@ class Report:
     def line(self, ok, name, detail):
         self.failed |= not ok
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+    def note(self, name, detail):
+        print(f"NOTE {name}: {detail}")
 
 
 def blocks_of(design, masters):
@@ -284,18 +306,21 @@ def check_channels(report, blocks):
                 f"widest {widest[0]:.3f} um ({widest[1]}), at most {CHANNEL_MAX_UM:g}")
 
 
-def check_routing_layer(report, settings, design, level):
+def check_routing_layer(report, settings, design, level, stage):
     wanted = TOP_LAYER[level]
     found = settings.get("MAX_ROUTING_LAYER")
     report.line(found == wanted, "routing layer setting", f"MAX_ROUTING_LAYER {found}, wanted {wanted}")
+    if stage == "routed" and not design["wires"]:
+        report.line(False, "routing layers used", "no signal wiring in a routed DEF")
+        return
     limit = int(wanted[1:])
-    above = sorted({layer for _, layer, _, _ in design["wires"] if layer.startswith("M") and int(layer[1:]) > limit})
+    above = sorted({layer for _, layer, *_ in design["wires"] if layer.startswith("M") and int(layer[1:]) > limit})
     report.line(not above, "routing layers used",
                 f"signal wiring on {', '.join(above)}" if above else
-                f"{len(design['wires'])} wire points, none above {wanted}")
+                f"{len(design['wires'])} wire segments and vias, none above {wanted}")
 
 
-def check_top(report, design, masters, settings, shard_master):
+def check_top(report, design, masters, settings, shard_master, stage):
     units = design["units"]
     die = [v / units for v in design["die"]]
     blocks = blocks_of(design, masters)
@@ -331,8 +356,9 @@ def check_top(report, design, masters, settings, shard_master):
         if pin and overlap(pin[1] / units, pin[3] / units, keepout[0], keepout[2]) > 0 and \
                 overlap(pin[2] / units, pin[4] / units, keepout[1], keepout[3]) > 0:
             inside.append(f"pin {name}")
-    wires = {net for net, _, x, y in design["wires"]
-             if keepout[0] < x / units < keepout[2] and keepout[1] < y / units < keepout[3]}
+    wires = {net for net, _, x0, y0, x1, y1 in design["wires"]
+             if min(x0, x1) / units < keepout[2] and max(x0, x1) / units > keepout[0] and
+             min(y0, y1) / units < keepout[3] and max(y0, y1) / units > keepout[1]}
     inside += [f"wire of {net}" for net in sorted(wires)]
     report.line(not inside, "keep-out empty",
                 f"{len(inside)} inside, first {', '.join(inside[:5])}" if inside else
@@ -348,7 +374,7 @@ def check_top(report, design, masters, settings, shard_master):
                 f"missing {', '.join(missing)}" if missing else "placement and M1 to M7 routing blockages")
 
     check_top_pins(report, design, masters, shards, die)
-    check_routing_layer(report, settings, design, "top")
+    check_routing_layer(report, settings, design, "top", stage)
 
 
 def check_top_pins(report, design, masters, shards, die):
@@ -394,7 +420,7 @@ def check_top_pins(report, design, masters, shards, die):
                 f"clk on the spine's centre line")
 
 
-def check_shard(report, design, masters, settings):
+def check_shard(report, design, masters, settings, stage):
     units = design["units"]
     die = [v / units for v in design["die"]]
     blocks = blocks_of(design, masters)
@@ -416,9 +442,15 @@ def check_shard(report, design, masters, settings):
         width, height = masters[component[0]]["size"]
         area += width * height
     utilization = 100 * area / core
-    report.line(abs(utilization - SHARD_UTILIZATION_PCT) <= SHARD_UTILIZATION_TOLERANCE_PCT, "utilization",
-                f"{utilization:.1f}% of a {core:.0f} um2 core, target {SHARD_UTILIZATION_PCT:g} +/- "
-                f"{SHARD_UTILIZATION_TOLERANCE_PCT:g}")
+    detail = f"{utilization:.1f}% of a {core:.0f} um2 core, target {SHARD_UTILIZATION_PCT:g} +/- " \
+             f"{SHARD_UTILIZATION_TOLERANCE_PCT:g}"
+    # The target sizes the core for the placed cells. The clock tree, hold repair and the routed
+    # repair add cells to that fixed core afterwards, so a routed DEF only reports the figure.
+    if stage == "routed":
+        report.note("utilization", f"{detail}, judged on the placed DEF")
+    else:
+        report.line(abs(utilization - SHARD_UTILIZATION_PCT) <= SHARD_UTILIZATION_TOLERANCE_PCT, "utilization",
+                    detail)
 
     faults = []
     links = 0
@@ -443,7 +475,7 @@ def check_shard(report, design, masters, settings):
     report.line(not faults, "pin sides",
                 f"{len(faults)} faults, first {'; '.join(faults[:4])}" if faults else
                 f"{links} link pins on the west edge, {spine} on the east edge, clk at its midpoint")
-    check_routing_layer(report, settings, design, "shard")
+    check_routing_layer(report, settings, design, "shard", stage)
 
 
 def main():
@@ -453,6 +485,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--shard-master", default="mmp_shard")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="a routed DEF must hold signal wiring, and its utilization is only reported")
     args = parser.parse_args()
 
     report = Report()
@@ -461,9 +495,9 @@ def main():
         masters = read_lefs(args.lef)
         design = read_def(args.def_file)
         if args.level == "top":
-            check_top(report, design, masters, settings, args.shard_master)
+            check_top(report, design, masters, settings, args.shard_master, args.stage)
         else:
-            check_shard(report, design, masters, settings)
+            check_shard(report, design, masters, settings, args.stage)
     except (OSError, Unparsed, KeyError, ValueError, IndexError) as error:
         report.line(False, f"{args.level} input", f"{type(error).__name__}: {error}")
     return 1 if report.failed else 0
