@@ -47,7 +47,7 @@ check-floorplan: top
 
 # each own check is seen to fail on a bad input
 selftests:
-	$(MAKE) -f scripts/check_floorplan.mk check-floorplan-selftest
+	$(MAKE) -f scripts/check_floorplan.mk check-floorplan-selftest check-floorplan-routed-selftest
 	$(MAKE) -f scripts/check_chains.mk check-chains-selftest
 
 # testbench and mutants at both levels, from the sources alone

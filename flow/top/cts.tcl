@@ -15,7 +15,7 @@ proc add_buffer {name master_name x y} {
 }
 
 proc drive {inst loads} {
-  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]]
+  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_y]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach load $loads {
