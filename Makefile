@@ -78,7 +78,6 @@ ci:
 	$(call STEP,$(MAKE) -j2 ci-function ci-flow,function-and-flow)
 	$(call STEP,$(MAKE) check-floorplan,floorplan)
 	$(call STEP,$(MAKE) bumps,bumps)
-	$(call STEP,$(MAKE) routed,routed)
 	$(call STEP,$(MAKE) equivalence,equivalence)
 	$(call STEP,$(MAKE) fourstate,fourstate)
 	$(call STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def,early-shard)

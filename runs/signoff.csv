@@ -1,0 +1,16 @@
+name,figure,value
+mmp_shard,bench_fill_rate_pct,100
+mmp_shard,bench_workload_end_ns,4230
+mmp_shard,bench_workload_start_ns,2412
+mmp_shard,cell_area_um2,15885.8
+mmp_shard,core_area_um2,39920
+mmp_shard,die_area_um2,40787.8
+mmp_shard,excepted_endpoints,0
+mmp_shard,exceptions,8
+mmp_shard,hold_slack_ns,0.015474
+mmp_shard,period_ns,0.909
+mmp_shard,power_mw,136.912
+mmp_shard,setup_slack_ns,0.016959
+mmp_shard,synth_cells,93838
+mmp_shard,timed_endpoints,154112
+mmp_shard,wire_length_um,914314
