@@ -140,7 +140,8 @@ A shard's port registers sit behind the shard's own clock insertion delay. The
 top builds its tree to that delay, so that the shard's port registers lie
 within 30 ps of the mean of the spine flops at SS and FF. The shard's budgets
 are therefore the outside part of each path as seen from the shard's own mean
-arrival, in the worst case of that 30 ps residual. The figures below were read
+arrival, in the worst case of that 30 ps residual, which the flat timing of
+the routed levels measures (:doc:`flat_timing`). The figures below were read
 at SS from the RVT cells: ``BUFx2`` into 7.8 fF takes 48 ps, ``DFFHQNx1``
 clock to output 65 ps, ``SDFHx1`` setup 53 ps, and two ``BUFx4`` stages, each
 driving 80 um of M4 or M5 (14.4 fF), take about 140 ps, or 160 ps with the

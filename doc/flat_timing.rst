@@ -1,0 +1,176 @@
+Flat timing
+===========
+
+The top places four copies of the hardened shard, and its clock tree is
+built to the shard's insertion delay as the shard's timing views give it at
+SS and FF. The top's own timing reads the shards by those views, so it
+cannot show whether the shards' port registers really lie within 30 ps of
+the spine registers' mean, or what the link paths see on the real wires.
+``scripts/flat_timing.tcl`` times the routed top with each shard as the
+shard's own routed netlist and parasitics, in one session for each mode and
+corner.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - source
+   * - top netlist
+     - written from ``build/mmp_top/final.odb`` without fillers and taps into
+       ``build/flat/mmp_top.v``; ``u_shard0`` to ``u_shard3`` are instances
+       of the module ``mmp_shard``
+   * - shard netlist
+     - ``build/mmp_shard/views/mmp_shard.v``, the routed shard without fillers
+       and taps
+   * - parasitics
+     - ``build/mmp_top/final.spef`` for the top, and
+       ``build/mmp_shard/final.spef`` read into each of the four instances
+   * - Liberty
+     - the cells and the SRAMs of both levels at the session's corner; the
+       shard's timing views are never read
+   * - constraints
+     - the top's mode file (``constraints/mmp_top/MODE.sdc``), after the
+       clock tree, with clocks propagated
+
+The shard's SRAMs get the same 10% cell derate as in the shard's own
+constraints, because the top's constraints name only the top's SRAMs.
+
+Port budgets count from the mean clock arrival at the top's own registers,
+as in the top's own timing, where the shards are macros. The clock is
+therefore stopped at each shard's clock root while the constraints are read
+and the mean is taken, and is let through before anything is measured.
+
+Checks
+------
+
+A run fails when any of the following does not hold, and also when an input
+is missing, the mode has no constraints file or a report cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - netlist
+     - no timing view of ``mmp_shard`` is read, the design links without
+       empty cells, and each of the four instances is the module
+   * - parasitics
+     - every driver that has a load is annotated and its parasitics reach
+       every load, across the boundary of each shard
+   * - clock offset
+     - every port register of each shard (the registers behind its fill,
+       verdict, purge, firm-stream, firm-purge and configuration pins) lies
+       within 30 ps of the spine registers' mean, taking each register's
+       arrival midway between early and late
+   * - slack
+     - no negative setup or hold slack, overall and on each group of paths
+       below, and each group holds at least one constrained path
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - paths
+   * - link
+     - through the shards' ``fill_*``, ``verdict_*`` and ``purge_*`` pins
+   * - firm stream
+     - through ``firm_upd_*``
+   * - firm purge
+     - through ``firm_purge_*``
+   * - configuration
+     - through ``cfg_*``
+   * - verdict and purge ports
+     - to the top's ``s*_verdict_*`` and ``s*_purge_*`` outputs
+
+``make -f tools/flat.mk flat-timing`` runs the four modes at SS and FF and
+writes one report per run (``build/flat/MODE_CORNER.txt``), the worst path
+of each group (``MODE_CORNER_paths.txt``) and the table
+``build/flat/summary.txt``. A run missing from the table fails it.
+``make -f tools/flat.mk flat-timing-selftest`` gives each shard's clock root
+150 ps of extra wire delay (``tests/cases/flat_timing_late_shards.tcl``),
+and the run must fail the offset of all four shards and hold on the link
+paths. A missing SPEF and an unknown mode must fail too.
+
+Results
+-------
+
+Run of 2026-12-22 on the layouts built from commit 4a200a4. Each session
+took about a minute with four threads on 510,000 cells (60,500 of the top's
+own and 112,359 in each shard). Offsets are in
+ps from the spine registers' mean (508.3 ps at SS, 304.8 ps at FF). Slack is
+the worst in ps, and the total negative slack was 0 in every group and run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - offset, earliest to latest
+     - setup, all
+     - hold, all
+     - link setup / hold
+     - firm stream setup / hold
+     - firm purge setup / hold
+     - configuration setup / hold
+     - verdict and purge ports, setup
+   * - func, capture, bist
+     - SS
+     - -16.4 to +18.0
+     - 0.7
+     - 24.7
+     - 3.8 / 24.7
+     - 26.4 / 63.2
+     - 0.7 / 152.7
+     - 18.1 / 183.6
+     - 4.8
+   * - func, capture, bist
+     - FF
+     - -5.6 to +23.5
+     - 111.8
+     - 10.1
+     - 201.7 / 10.1
+     - 414.2 / 27.0
+     - 419.8 / 68.0
+     - 431.2 / 74.5
+     - 243.6
+   * - shift
+     - SS
+     - -16.4 to +18.0
+     - 620.6
+     - 24.7
+     - 9094.8 / 24.7
+     - 9117.4 / 63.2
+     - 9091.7 / 152.7
+     - 9109.1 / 183.6
+     - 9095.8
+   * - shift
+     - FF
+     - -5.6 to +23.5
+     - 757.3
+     - 10.1
+     - 9292.7 / 10.1
+     - 9505.2 / 27.0
+     - 9510.8 / 68.0
+     - 9522.2 / 74.5
+     - 9334.6
+
+Every run passed. The three at-speed modes gave the same worst figures. The
+port registers of each shard spread by 18 to 30 ps, which is the shard's own
+skew, and their mean lies within 10 ps of the spine's mean at SS and within
+12 ps at FF, so the tree meets the offset with about 6 ps to spare at the
+worst register. The worst output into the top's budget was
+``s3_purge_data[43]`` at SS, from the shard register
+``u_fence.purge_sequence[24]``, with 4.8 ps of slack against the 410 ps
+budget. The tightest path in the design at SS (0.7 ps) is a firm-purge path.
+
+With the shard clocks 150 ps late, the same layouts gave offsets of
++144.0 to +173.1 ps at FF, hold of -147.0 ps on the link paths, and -86.4,
+-66.0 and -82.5 ps on the firm-stream, firm-purge and configuration paths.
+
+The shards' internal hold was not compared with the shard's own sign-off.
+Both corners read the one set of extracted parasitics that the kit gives.
+The SRAMs have typical views only, so slack on paths into and out of them is
+an estimate.
