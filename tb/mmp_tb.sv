@@ -207,7 +207,7 @@ module mmp_tb;
     end
   end
 
-  // tck at 20 ns, started late and off the clk grid. The bist runs shift at 10 ns, because
+  // tck at 20 ns, started late and off the clk grid. The bist runs shift at 5 ns, because
   // the two 758-bit scans of each bist dominate their run time.
   real tck_half_ns;
 
@@ -830,7 +830,43 @@ module mmp_tb;
 
   // macro order: top firm banks 0-7 and firm membership 0-3, then per shard
   // class banks 0-7, group banks 0-3, class tables 0-1 and membership 0-3
-  task automatic bist_run(int fault_index, bit clear_by_reset);
+  function automatic string macro_path(int m);
+    int j;
+    string shard;
+    if (m < 8)
+      return $sformatf("dut.g_bank[%0d].u_bank.u_sram.u_macro", m);
+    if (m < 12)
+      return $sformatf("dut.u_membership.g_macro[%0d].u_sram.u_macro", m - 8);
+    j = (m - 12) % 18;
+    shard = $sformatf("dut.u_shard%0d", (m - 12) / 18);
+    if (j < 8)
+      return $sformatf("%s.g_bank[%0d].u_class.g_word[%0d].u_counter.u_macro", shard, j / 4, j % 4);
+    if (j < 12)
+      return $sformatf("%s.g_bank[%0d].u_group.g_word[%0d].u_counter.u_macro", shard, (j - 8) / 2, (j - 8) % 2);
+    if (j < 14)
+      return $sformatf("%s.u_lookup.g_copy[%0d].u_table.u_macro", shard, j - 12);
+    return $sformatf("%s.u_fence.g_member[%0d].u_member.u_macro", shard, j - 14);
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // the macros whose models take the fault, found as the models find themselves: by a part of the path
+  function automatic bit [83:0] seeded_macros();
+    string name;
+    bit [83:0] hit;
+    hit = 0;
+    if ($value$plusargs("bist_fault=%s", name) && name.len() > 0)
+      for (int m = 0; m < 84; m++)
+        hit[m] = contains(macro_path(m), name);
+    return hit;
+  endfunction
+
+  task automatic bist_run(bit [83:0] faulty, bit clear_by_reset);
     bit [799:0] out;
     int polls;
     tap_ir(4'b1000);
@@ -855,14 +891,14 @@ module mmp_tb;
     for (int m = 0; m < 84; m++) begin
       bit [8:0] result;
       result = out[2 + 9 * m +: 9];
-      if (m == fault_index) begin
+      if (faulty[m]) begin
         if (result !== {1'b1, 8'd5})
           fail($sformatf("bist macro %0d result %b, the seeded fault wants fail at address 5", m, result));
       end else if (result[8] !== 0) begin
         fail($sformatf("bist macro %0d failed at address %0d", m, result[7:0]));
       end
     end
-    if (out[1] !== (fault_index >= 0))
+    if (out[1] !== (faulty != 0))
       fail($sformatf("bist fail flag %b", out[1]));
     $display("bist: done after %0d polls, fail %b", polls, out[1]);
 
@@ -1034,7 +1070,7 @@ module mmp_tb;
     // the tap run keeps tck stopped until the core has shown that it works without it
     if (test_name != "tap")
       tck_running = 1;
-    tck_half_ns = (test_name == "bist" || test_name == "bist_fault") ? 5.0 : 10.0;
+    tck_half_ns = (test_name == "bist" || test_name == "bist_fault") ? 2.5 : 10.0;
 
     #4.3;
     aresetn = 1;

@@ -619,16 +619,21 @@
     foreach (readback[i])
       for (int w = 0; w < 8; w++)
         axi_check(top_reg('h8000 + 'h20 * readback[i] + 4 * w));
-    write_firm_bitmap(300, 0);
     push_fill(3, make_fill(32'h3000, 400, 1, 60, 10, 0, 0, 0, 0, 0));
-    push_fill(3, make_fill(32'h3001, 100, 1, 61, 10, 0, 0, 0, 0, 0));
+    push_fill(3, make_fill(32'h3001, 10, 1, 61, 10, 0, 0, 0, 0, 0));
+    settle();
+
+    // Firm 1 at 110 stays below the limit and firm 65 at 460 trips. Either one read at the
+    // other's address gives the other outcome.
+    write_firm_bitmap(300, 0);
+    push_fill(3, make_fill(32'h3002, 100, 1, 61, 10, 0, 0, 0, 0, 0));
+    push_fill(3, make_fill(32'h3003, 60, 1, 60, 10, 0, 0, 0, 0, 0));
     settle();
     check_firm_tripped();
     write_firm_bitmap(300, 0);
-    push_fill(3, make_fill(32'h3002, 351, 1, 61, 10, 0, 0, 0, 0, 0));
-    push_fill(3, make_fill(32'h3003, 51, 1, 60, 10, 0, 0, 0, 0, 0));
+    push_fill(3, make_fill(32'h3004, 341, 1, 61, 10, 0, 0, 0, 0, 0));
     for (int b = 0; b < 8; b += 2)
-      push_fill(3, make_fill(32'h3004 + b, 451, 1, 8'(70 + b), 10, 0, 1, 8'(71 + b), 10, 0));
+      push_fill(3, make_fill(32'h3006 + b, 451, 1, 8'(70 + b), 10, 0, 1, 8'(71 + b), 10, 0));
     settle();
     check_firm_tripped();
     check_state(3);
@@ -651,6 +656,36 @@
     push_checked(3, make_fill(32'h3103, 1, 1, 80, 10, 0, 0, 0, 0, 0), 10'b00000_01011, '1);
     settle();
     check_state(3);
+
+    crossbar_sweep();
+  endtask
+
+  // Every stream into every firm bank. In pass p, party l of shard s (stream 2s + l) updates
+  // firm 320 + b in bank b = (2s + l + p) mod 8, and each firm is re-armed after the pass. A
+  // quantity of 65535 trips a volume limit of 65534 on a fresh entry only if every quantity bit
+  // crosses the crossbar.
+  task automatic crossbar_sweep();
+    set_firm_profile(7, '1, 20'hFFFE, '1);
+    for (int b = 0; b < 8; b++)
+      write_firm_bitmap(320 + b, 0);
+    for (int s = 0; s < 4; s++) begin
+      open_profile(s, 7);
+      for (int b = 0; b < 8; b++) begin
+        set_class(s, 200 + 2 * b, 7, 200 + 2 * b, 320 + b);
+        set_class(s, 201 + 2 * b, 7, 201 + 2 * b, 320 + b);
+      end
+      set_enables(s, 6, 32'h00FF_FF00);
+    end
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int s = 0; s < 4; s++)
+        push_fill(s, make_fill(32'h4000 + pass, 16'hFFFF, 1, 8'(200 + 2 * ((2 * s + pass) % 8)), 10, 0,
+                               1, 8'(201 + 2 * ((2 * s + 1 + pass) % 8)), 10, 0));
+      settle();
+      axi_check(top_reg('h1100 + 4 * 10));
+      for (int b = 0; b < 8; b++)
+        rearm_firm(320 + b);
+    end
+    axi_flush();
   endtask
 
   // fence
@@ -1139,9 +1174,15 @@
 
   task automatic test_bist();
     knobs_t k;
+    knobs_t k_fault;
+    bit [83:0] faulty;
+    bit [3:0] faulty_shards;
     int fault_index;
-    if (!$value$plusargs("bist_fault_index=%d", fault_index))
-      fault_index = -1;
+    faulty = seeded_macros();
+    for (int s = 0; s < 4; s++)
+      faulty_shards[s] = faulty[12 + 18 * s +: 18] != 0;
+    if ($value$plusargs("bist_fault_index=%d", fault_index) && (fault_index < 0 || fault_index > 83 || !faulty[fault_index]))
+      fail($sformatf("bist_fault_index %0d is not among the macros the fault name matches", fault_index));
 
     // state that bist must clear: a class trip, counted entries, enables
     light_config();
@@ -1151,20 +1192,20 @@
     settle();
     check_state(0);
 
-    // Bist is started under full traffic, and with the seeded fault on an idle block.
-    // The fault sits on word 5, which lane 1 of shard 2 would read, so that slot is left out.
+    // Bist is started under full traffic, and with the seeded fault on an idle block. The
+    // fault sits on word 5 of each macro it names, so a shard with one leaves slot 5 out.
     k = light_knobs();
-    if (fault_index >= 0)
-      k.slots1 = '{1, 3, 7};
-    else
+    k_fault = light_knobs();
+    k_fault.slots1 = '{1, 3, 7};
+    if (faulty == 0)
       for (int s = 0; s < 4; s++)
         gen_fills(s, 3000, k);
     axi_flush();
-    while (fault_index < 0 && model.checked_verdicts < 1200)
+    while (faulty == 0 && model.checked_verdicts < 1200)
       clocks(1);
     no_purge_expected = 1;
     fork
-      bist_run(fault_index, 1);
+      bist_run(faulty, 1);
       bist_probe();
     join
     stop_traffic();
@@ -1178,14 +1219,13 @@
     push_checked(0, make_fill(20, 5, 1, 90, 10, 0, 0, 0, 0, 0), 10'b00000_00011, '1);
     push_checked(0, make_fill(21, 5, 1, 90, 10, 0, 0, 0, 0, 0), 10'b00000_01011, '1);
     for (int s = 0; s < 4; s++)
-      if (s != 2 || fault_index < 0)
-        gen_fills(s, 100, k);
+      gen_fills(s, 100, faulty_shards[s] ? k_fault : k);
     settle();
     check_state(0);
 
     // a second bist on an idle block, ended through the register
-    if (fault_index < 0) begin
-      bist_run(-1, 0);
+    if (faulty == 0) begin
+      bist_run(0, 0);
       expect_fresh_after_bist();
     end
   endtask
