@@ -104,6 +104,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_clock_*", "scan_lockup_shard_*"]
+reason = "scan lockup latches, at each change of clock branch along a chain and ahead of each shard's scan_in, so the next segment samples on a later clock"
+
+[[allow]]
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "AXI4-Lite protection attributes carry no meaning for this slave"
