@@ -98,10 +98,45 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_shard*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement. A shard's scan_in is fed from the top's segment and lockup latch in the layout, and from the scan_in port in the RTL; the shard reads it only while scan_en is 1, which its own rtl check shows with scan_en at 0"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_bit"]
+reason = "the TAP's BIST start bit, held until the TAP clears it, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done"]
+reason = "BIST done, held until the next start, into the TAP's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2"]
+reason = "the AXI reset is asserted asynchronously and released through its two-flop reset synchronizer on aclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through its two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tap.bist_start_bit", "u_tap.tdo_en_q", "u_tap.test_mode_q"]
+reason = "the raw rst_n clears the TAP's BIST start, test mode and TDO enable bits so that none survives a system reset with TCK stopped. These bits load only in Update-DR or Update-IR, so no tck edge meets their release unless the TAP is driven during the reset, which the test program does not do"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist.chain_results", "u_bist.fail", "u_bist.top_results"]
+to = ["u_tap.dr"]
+reason = "BIST results and the fail flag are written before done rises and held until the next start. The TAP captures them beside the synchronized done flag, and a capture whose done bit is 0 is discarded by the test program (bench runs bist and bist_fault poll done first)"
 
 [[allow]]
 what = "latch"
