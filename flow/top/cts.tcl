@@ -113,6 +113,56 @@ foreach clock {clk aclk tck} {
   }
 }
 
+# Clock gates of more than 32 registers are split in two along the registers' longer spread. A
+# profile's gate drove 56 registers with 83 ps of clock-pin slew at TT, against 60, and a tree of
+# its own below the gate came late against the spine's.
+proc place_at_centre {inst iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+set split_limit 32
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]]
+  if {[llength $sinks] <= $split_limit} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [pin_xy $iterm] $axis]}]]
+  set sinks [lmap pair $sinks {lindex $pair 0}]
+  set half [expr {[llength $sinks] / 2}]
+
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  foreach term {CLK ENA SE} {
+    set input [[$inst findITerm $term] getNet]
+    if {$input ne "NULL"} {
+      [$clone findITerm $term] connect $input
+    }
+  }
+  set net [odb::dbNet_create $block "[$gated getName]_split"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm [lrange $sinks $half end] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at_centre $inst [lrange $sinks 0 [expr {$half - 1}]]
+  place_at_centre $clone [lrange $sinks $half end]
+  puts "cts: [$inst getName] split, [llength $sinks] registers"
+}
+global_connect
+
 # A net is a free-running leaf if only buffers lie between it and the spine tap.
 proc free_running {net spine_net} {
   for {set depth 0} {$depth < 32} {incr depth} {
