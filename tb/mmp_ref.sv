@@ -190,17 +190,17 @@ package mmp_ref_pkg;
 
   class mmp_ref;
 
-    // configuration
+    // configuration, with the SRAM tables known only where written (one bit per word)
     bit [31:0] class_table[4][256];
     bit class_known[4][256];
     bit enable[4][256];
     bit [31:0] class_profile[4][16][5];
     bit [31:0] group_profile[4][16][5];
     bit [255:0] membership[4][256];
-    bit membership_known[4][256];
+    bit [7:0] membership_known[4][256];
     bit [31:0] firm_profile[16][3];
     bit [255:0] firm_bitmap[512];
-    bit firm_bitmap_known[512];
+    bit [7:0] firm_bitmap_known[512];
 
     // state
     counter_t class_counter[4][256];
@@ -339,7 +339,7 @@ package mmp_ref_pkg;
         end
         REG_MEMBERSHIP: begin
           membership[d.shard][d.index][32 * d.field +: 32] = data;
-          membership_known[d.shard][d.index] = 1;
+          membership_known[d.shard][d.index][d.field] = 1;
         end
         REG_FIRM_PROFILE:
           firm_profile[d.index][d.field] = data;
@@ -349,7 +349,7 @@ package mmp_ref_pkg;
         end
         REG_FIRM_BITMAP: begin
           firm_bitmap[d.index][32 * d.field +: 32] = data;
-          firm_bitmap_known[d.index] = 1;
+          firm_bitmap_known[d.index][d.field] = 1;
         end
         default: ;
       endcase
@@ -400,7 +400,7 @@ package mmp_ref_pkg;
           v = fill_count[d.shard][31:0];
         REG_MEMBERSHIP: begin
           v = membership[d.shard][d.index][32 * d.field +: 32];
-          known = membership_known[d.shard][d.index];
+          known = membership_known[d.shard][d.index][d.field];
         end
         REG_FIRM_PROFILE:
           v = firm_profile[d.index][d.field];
@@ -409,7 +409,7 @@ package mmp_ref_pkg;
             v[i] = firm_tripped[32 * d.index + i];
         REG_FIRM_BITMAP: begin
           v = firm_bitmap[d.index][32 * d.field +: 32];
-          known = firm_bitmap_known[d.index];
+          known = firm_bitmap_known[d.index][d.field];
         end
         default:
           known = 0;
@@ -683,12 +683,21 @@ package mmp_ref_pkg;
       if ((e.vol > firm_profile[profile][1] || magnitude(e.delta) > firm_profile[profile][2]) && !firm_tripped[f]) begin
         firm_tripped[f] = 1;
         firm_trips++;
+        if (firm_bitmap_known[f] != '1)
+          fail($sformatf("firm %0d tripped with its group bitmap not written since reset or BIST", f));
         for (int s = 0; s < 4; s++)
           for (int g = 0; g < 256; g++)
-            if (firm_bitmap[f][g])
+            if (firm_bitmap[f][g]) begin
+              if (membership_known[s][g] != '1)
+                fail($sformatf("firm %0d tripped and names group %0d, whose membership in shard %0d is not written", f, g, s));
               for (int c = 0; c < 256; c++)
-                if (membership[s][g][c] && class_table[s][c][20:12] == f)
-                  raise_purge(s, c, 3, when, 0);
+                if (membership[s][g][c]) begin
+                  if (!class_known[s][c])
+                    fail($sformatf("firm %0d tripped and names shard %0d slot %0d, whose class table entry is not written", f, s, c));
+                  if (class_table[s][c][20:12] == f)
+                    raise_purge(s, c, 3, when, 0);
+                end
+            end
       end
     endfunction
 
@@ -752,6 +761,8 @@ package mmp_ref_pkg;
           continue;
         end
 
+        if (!class_known[s][c])
+          fail($sformatf("shard %0d slot %0d counted with its class table entry not written since reset or BIST", s, c));
         entry = class_table[s][c];
         profile = entry[3:0];
         g = entry[11:4];
@@ -784,9 +795,11 @@ package mmp_ref_pkg;
           group_trips++;
           if (trace)
             $display("model %0d: shard %0d group %0d tripped by slot %0d, members %h", f.t, s, g, c, membership[s][g]);
+          if (membership_known[s][g] != '1)
+            fail($sformatf("shard %0d group %0d tripped with its membership not written since reset or BIST", s, g));
           for (int m = 0; m < 256; m++)
             if (membership[s][g][m])
-              raise_purge(s, m, 2, f.t, class_table[s][m][11:4] == g);
+              raise_purge(s, m, 2, f.t, class_known[s][m] && class_table[s][m][11:4] == g);
         end
 
         if (unarmed)

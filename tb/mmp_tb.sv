@@ -61,7 +61,9 @@ module mmp_tb;
   // configuration as the tests have queued it, ahead of what the block has taken
   mmp_ref intent;
   int errors;
-  longint cyc;
+
+  // read by other processes at time zero, so set before any of them runs
+  longint cyc = 0;
 
   // clocks and resets
   logic clk;
@@ -69,7 +71,7 @@ module mmp_tb;
   logic tck;
   logic rst_n;
   logic aresetn;
-  bit tck_running;
+  bit tck_running = 0;
   bit core_reset;
   int core_reset_edges;
   bit axi_reset;
@@ -266,6 +268,7 @@ module mmp_tb;
   longint accepted_total[4];
   longint verdicts_total[4];
   longint reset_low_cycles;
+  bit reset_seen;
   int verdict_bound;
   bit no_purge_expected;
   int max_latency;
@@ -277,8 +280,15 @@ module mmp_tb;
     else
       reset_low_cycles = 0;
 
+    // The shard registers reset synchronously and start from any value, so no link is judged
+    // until the first core reset has reached them.
+    if (reset_low_cycles > RESET_SETTLE)
+      reset_seen = 1;
+
     for (int s = 0; s < 4; s++) begin
       took[s] = fill_valid[s] && fill_ready[s];
+      if (!reset_seen)
+        continue;
 
       if (reset_low_cycles > RESET_SETTLE) begin
         if (fill_ready[s] || verdict_valid[s] || purge_valid[s])
@@ -662,9 +672,10 @@ module mmp_tb;
     end
     if (resp != OKAY)
       return;
-    if ($isunknown(s_rdata))
-      fail($sformatf("axi read %h: data %h unknown", op.addr, s_rdata));
+    // a table word not written since power-up or BIST may read as anything, unknown included
     value = model.read_value(op.addr, known);
+    if (known && $isunknown(s_rdata))
+      fail($sformatf("axi read %h: data %h unknown", op.addr, s_rdata));
     if (known && s_rdata !== value)
       fail($sformatf("axi read %h: data %h, expected %h", op.addr, s_rdata, value));
   endtask
@@ -1037,15 +1048,26 @@ module mmp_tb;
     tck_running = 0;
     bist_active = 0;
     fill_valid = 0;
+    took = 0;
     purge_shown = 0;
+    reset_low_cycles = 0;
+    reset_seen = 0;
+    core_reset_edges = 0;
+    axi_reset_cycles = 0;
+    b_shown = 0;
+    r_shown = 0;
     for (int s = 0; s < 4; s++) begin
       fill_data[s] = 0;
       purge_mode[s] = PURGE_ON;
       purge_pct[s] = 50;
+      purge_at[s] = -1;
       gap_left[s] = 0;
       accepted_total[s] = 0;
       verdicts_total[s] = 0;
       ts_now[s] = 32'h1000 * (s + 1);
+      last_slot[s] = '{0, 0};
+      for (int c = 0; c < 256; c++)
+        presented_at[s][c] = -1;
     end
     axi_awvalid = 0;
     axi_awaddr = 0;
@@ -1062,17 +1084,23 @@ module mmp_tb;
     tdi = 0;
     scan_en = 0;
     scan_in = 0;
-    rst_n = 0;
-    aresetn = 0;
     core_reset = 1;
     axi_reset = 1;
+
+    // Both resets fall after time zero. A reset that starts low would give the asynchronous
+    // reset flops no edge, and a random start would then keep them as they came up.
+    rst_n = 1;
+    aresetn = 1;
+    #0.5;
+    rst_n = 0;
+    aresetn = 0;
 
     // the tap run keeps tck stopped until the core has shown that it works without it
     if (test_name != "tap")
       tck_running = 1;
     tck_half_ns = (test_name == "bist" || test_name == "bist_fault") ? 2.5 : 10.0;
 
-    #4.3;
+    #3.8;
     aresetn = 1;
     axi_reset = 0;
     clocks(6);

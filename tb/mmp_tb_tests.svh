@@ -32,6 +32,14 @@
       write_group_bitmap(s, g, bits[g]);
   endfunction
 
+  // A firm purge reads the rows of the groups it names in every shard, so each shard writes
+  // an empty row for a group of the range that it has not written itself.
+  function automatic void write_missing_groups(int s, int first, int last);
+    for (int g = first; g <= last; g++)
+      if (intent.membership_known[s][g] != '1)
+        write_group_bitmap(s, g, 0);
+  endfunction
+
   // firm f names the groups of its own slots in every shard
   function automatic void write_firm_from_table(int f);
     bit [255:0] bits;
@@ -318,6 +326,8 @@
       set_enable_list(s, slots);
       write_groups_from_table(s, slots);
     end
+    for (int s = 0; s < 4; s++)
+      write_missing_groups(s, 0, 5);
     for (int s = 0; s < 4; s++) begin
       write_firm_from_table(128 * s + 100);
       write_firm_from_table(128 * s + 101);
@@ -612,6 +622,10 @@
     write_group_bitmap(3, 21, 256'(1) << 61);
     enable_slot(3, 60);
     enable_slot(3, 61);
+    for (int s = 0; s < 3; s++) begin
+      write_missing_groups(s, 20, 21);
+      write_missing_groups(s, 30, 37);
+    end
     write_firm_bitmap(1, 256'(1) << 21);
     write_firm_bitmap(65, 256'(1) << 20);
     write_firm_bitmap(257, {8{32'h8421_0F3C}});
@@ -1364,6 +1378,8 @@
     set_class(0, 3, 0, 1, 11);
     write_group_bitmap(0, 0, 256'h3);
     write_group_bitmap(0, 1, 256'hC);
+    for (int s = 1; s < 4; s++)
+      write_missing_groups(s, 0, 1);
     write_firm_bitmap(9, 256'h1);
   endfunction
 
