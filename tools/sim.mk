@@ -27,7 +27,8 @@ BENCH_RUNS := \
   test=axi \
   test=tap \
   test=bist \
-  test=bist_fault,bist_fault=u_shard2.u_lookup.g_copy[1],bist_fault_index=61 \
+  test=bist_fault,bist_fault=u_lookup.g_copy[1],bist_fault_index=61 \
+  test=bist_fault,bist_fault=u_shard1. \
   test=random,seed=1 \
   test=random,seed=2 \
   test=murphi
