@@ -25,6 +25,37 @@ repair_timing -setup
 repair_hold
 detailed_placement
 global_route -end_incremental
+
+# Timing repair removes port buffers that it finds redundant (aresetn and nine axi_wdata bits in
+# the first whole sign-off), and kept as dont_touch from the resize stage they cost 70 ps of
+# setup on the links. So each input that reaches logic directly gets its buffer back here.
+global_route -start_incremental
+set restored 0
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name in {clk aclk tck} || [get_property $port direction] ne "input"} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set unbuffered 0
+  foreach pin $loads {
+    if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]] || [llength $loads] > 1} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer_$restored -net_name port_buffer_net_$restored
+    puts "grt: port buffer restored on $name"
+    incr restored
+  }
+}
+detailed_placement
+global_route -end_incremental
+puts "grt: $restored port buffers restored"
 check_placement -verbose
 
 # ASAP7's LEF has no antenna rules, so this finds nothing unless the rules change

@@ -13,21 +13,4 @@ if {[llength $aresetn_loads] > 0 && [llength [get_cells -quiet aresetn_buffer]] 
 estimate_parasitics -placement
 repair_design
 
-# Timing repair removes buffers it finds redundant, port buffers among them (aresetn and nine
-# axi_wdata bits in the first whole sign-off), so the buffers on port nets are kept as sized here.
-set port_buffers {}
-foreach port [get_ports *] {
-  if {[get_name $port] in {clk aclk tck}} {
-    continue
-  }
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
-      lappend port_buffers $cell
-    }
-  }
-}
-set_dont_touch $port_buffers
-puts "port buffers kept: [llength $port_buffers]"
-
 save_stage
