@@ -34,17 +34,11 @@ add_pdn_connect -grid shards -layers {M6 M7} -cut_pitch 0.078
 
 # spine SRAMs: M5 straps over their M4 pins. The halo is under the 2 um row halo, so that the
 # spine's own M5 straps still reach the rails of the rows beside each macro.
-# The membership macros' south halo is 0.9 um: at 1 um the spine's M5 straps ended inside an M6
-# strap south of the two lower macros, and the end via's M6 bent the strap (M6.AUX.3).
-foreach {grid cells halo} {
-  banks fakeregfile_64x64 {1 1 1 1}
-  members fakeram_256x128 {1 0.9 1 1}
-} {
-  define_pdn_grid -macro -name $grid -cells $cells -voltage_domains CORE -halo $halo
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-}
+define_pdn_grid -macro -name srams -cells {fakeram_256x128 fakeregfile_64x64} -voltage_domains CORE \
+  -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
