@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 LEVELS := mmp_shard mmp_top
 
 .PHONY: all ci ci-function ci-flow shard top early routed bumps handoff check-floorplan selftests equivalence \
-        fourstate function model unit clean
+        fourstate function model unit clean signoff signoff-checks
 
 all: top
 
@@ -21,8 +21,8 @@ early: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def
 	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def
 
-# the routed levels: macros, supplies, routing and slack, with signoff/pending's rows
-ROUTED_CHECKS := macros,grid,routing,slack
+# the routed levels: macros, supplies, routing, slack and the constraints, with signoff/pending's rows
+ROUTED_CHECKS := macros,grid,routing,slack,constrained,sdc
 routed: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard
 	$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top
@@ -50,10 +50,11 @@ selftests:
 	$(MAKE) -f scripts/check_floorplan.mk check-floorplan-selftest check-floorplan-routed-selftest
 	$(MAKE) -f scripts/check_chains.mk check-chains-selftest
 
-# testbench and mutants at both levels, from the sources alone
+# testbench, coverage and mutants at both levels, from the sources alone
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
-	$(SIGNOFF) run signoff/mmp_shard.toml --only lock,design,bench,mutants --out build/signoff/function_mmp_shard
-	$(SIGNOFF) run signoff/mmp_top.toml --only lock,design,bench,mutants --out build/signoff/function_mmp_top
+	$(SIGNOFF) run signoff/mmp_shard.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_mmp_shard
+	$(SIGNOFF) run signoff/mmp_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_mmp_top
 
 unit:
 	$(MAKE) -C tb/unit all
@@ -78,6 +79,7 @@ ci:
 	$(call STEP,$(MAKE) -j2 ci-function ci-flow,function-and-flow)
 	$(call STEP,$(MAKE) check-floorplan,floorplan)
 	$(call STEP,$(MAKE) bumps,bumps)
+	$(call STEP,$(MAKE) routed,routed)
 	$(call STEP,$(MAKE) equivalence,equivalence)
 	$(call STEP,$(MAKE) fourstate,fourstate)
 	$(call STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def,early-shard)
@@ -87,6 +89,36 @@ ci:
 ci-function: function
 
 ci-flow: top
+
+# Sign-off from a clean rebuild: every level to GDS and its hand-off views, the whole sign-off of the
+# shard and then of the top, the BIST power configurations, and the project's own checks on the
+# final layouts. Every step runs whatever the others gave, and the target fails if one failed.
+SIGNOFF_RUNS := build/signoff
+SIGNOFF_STEPS := \
+  "$(SIGNOFF) run signoff/mmp_shard.toml -j 4 --out $(SIGNOFF_RUNS)/mmp_shard" \
+  "$(SIGNOFF) run signoff/mmp_top.toml -j 4 --out $(SIGNOFF_RUNS)/mmp_top" \
+  "$(SIGNOFF) run signoff/mmp_shard-bist.toml --only power,ir -j 4 --out $(SIGNOFF_RUNS)/mmp_shard-bist" \
+  "$(SIGNOFF) run signoff/mmp_top-bist.toml --only power,ir -j 4 --out $(SIGNOFF_RUNS)/mmp_top-bist" \
+  "$(MAKE) bumps" \
+  "$(MAKE) equivalence" \
+  "$(MAKE) fourstate" \
+  "$(MAKE) -f scripts/final_checks.mk final-checks final-checks-selftest" \
+  "$(MAKE) -f tools/flat.mk flat-timing flat-timing-selftest"
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) top handoff
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_RUNS); rm -f $(SIGNOFF_RUNS)/steps.txt; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if eval "$$step"; then result=passed; else result=FAILED; failed=1; fi; \
+	  echo "$$result $$(( $$(date +%s) - start )) s  $$step" | tee -a $(SIGNOFF_RUNS)/steps.txt; \
+	done; \
+	cat $(SIGNOFF_RUNS)/steps.txt; exit $$failed
 
 clean:
 	rm -rf build/mmp_shard build/mmp_top build/signoff build/scan build/model build/bench build/unit
