@@ -3,4 +3,4 @@ name = "mmp_top-bist"
 
 [power]
 mode = "bist"
-workload = "test=bist"
+workload = "test=bist +tck_ns=20"

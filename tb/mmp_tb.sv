@@ -210,8 +210,10 @@ module mmp_tb;
   end
 
   // tck at 20 ns, started late and off the clk grid. The bist runs shift at 5 ns, because
-  // the two 758-bit scans of each bist dominate their run time.
+  // the two 758-bit scans of each bist dominate their run time; +tck_ns sets another period,
+  // such as the signed-off 20 ns for a power workload.
   real tck_half_ns;
+  real tck_ns;
 
   initial begin
     tck = 0;
@@ -1099,6 +1101,8 @@ module mmp_tb;
     if (test_name != "tap")
       tck_running = 1;
     tck_half_ns = (test_name == "bist" || test_name == "bist_fault") ? 2.5 : 10.0;
+    if ($value$plusargs("tck_ns=%f", tck_ns))
+      tck_half_ns = tck_ns / 2;
 
     #3.8;
     aresetn = 1;
