@@ -21,8 +21,8 @@ early: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def
 	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def
 
-# the routed levels: macros, supplies, routing, slack and the constraints, with signoff/pending's rows
-ROUTED_CHECKS := macros,grid,routing,slack,constrained,sdc
+# the routed levels: macros, supplies, routing and slack, with signoff/pending's rows; the constraints are checked by the early runs
+ROUTED_CHECKS := macros,grid,routing,slack
 routed: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard
 	$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top
