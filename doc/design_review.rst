@@ -79,9 +79,9 @@ First review
        at the end of BIST. A slot is unprotected until enabled, and the
        enables are flops cleared by reset.
      - Four-state simulation with one fill after reset, passes (run 301).
-       Gate simulation from all ones (sign-off ``gatesim``) failed in the
-       first whole run on assertions that fired before the reset had acted;
-       they now wait for a reset, and the run is still to be repeated.
+       Gate simulation from three random starts and from all ones
+       (sign-off ``gatesim``) passes every run at both levels once the
+       testbench judges nothing before the first reset (runs 602, 603).
    * - L4
      - A capture pattern that pulses reset cleared ``test_mode``. With TCK
        stopped ``test_mode`` stayed unknown. ``test_mode`` on the clock-gate
@@ -110,9 +110,11 @@ First review
      - The top's tree is built to each shard's insertion delay per corner
        from the shard's views. The shard's own port budgets are the top's
        less that residual and the channel.
-     - The top's clock report on the extracted wires: the shards' port
-       registers lie within 19 ps of the spine registers' mean at SS and
-       11 ps at FF (run 202). The flat-timing script is not written yet.
+     - Flat timing of the routed top with the four shards' netlists and
+       parasitics (``make -f tools/flat.mk flat-timing``), every mode at SS
+       and FF: the shards' port registers lie within 25.6 ps of the spine
+       registers' mean (limit 30), worst setup +8.4 ps and hold +7.0 ps, no
+       negative slack (run 603).
    * - B2
      - The locked ``cells`` values allow more synthesized cells than the
        sign-off command can run in one level.
@@ -128,23 +130,29 @@ First review
      - medium
      - SRAM clock pins are taken off the macro tree and hung on the
        register tree next to their collars. HB delay cells are allowed.
-     - Hold buffers 0.09% of cell area in the shard (run 101) and 2.54% at
-       the top (run 202).
+     - Hold buffers 0.09% of cell area in the shard after its first tree
+       (run 101), and on the final layouts 2.58% in the shard and 2.49% at
+       the top (run 603).
    * - B4
      - One source point per bump gives about 2.1% of drop at the top,
        above its 2.0% share.
      - medium
      - Each bump is given to sign-off as points on the straps under its
        pad. The split stays 0.5% in the shard and 2.0% at the top.
-     - Shard IR 0.24% on VDD and 0.25% on VSS (run 104). The top's IR in
-       the fill and BIST configurations has not been run.
+     - Shard IR 0.24% on VDD and 0.25% on VSS (run 104), 0.25% in the BIST
+       configuration. The top's IR failed at 2.26% on VSS with M7 straps at
+       10.8 um (run 601) and reads 1.60% and 1.85% with them at 5.4 um, in
+       the fill workload; the BIST configuration is in run 603.
    * - B5
      - The stock flow's run times would bring CI near its limit.
      - medium
      - The project places with its own flow on a faster tool, the top
        starts from the shard's views, and bench and flows run side by side.
      - Per-step CI times, written to ``build/ci_times.txt`` and recorded in
-       run 500.
+       run 500 (37 minutes). CI at commit ``a5325eb``, which routes both
+       levels, took 57 minutes (3408 s), and ``make routed``, added to it
+       since, took 34 minutes (2036 s) on the final layouts beside other
+       runs (run 603).
 
 Second review
 -------------
@@ -166,8 +174,9 @@ Second review
      - The BIST start bit, like ``test_mode``, has an asynchronous clear
        from the raw ``rst_n``. No other TAP bit controls core logic.
      - Bench run ``tap`` (fills flow after ``rst_n`` with TCK never
-       clocked) and the four-state reset run (run 301), pass. Gate
-       simulation from all ones is still to be repeated.
+       clocked) and the four-state reset run (run 301), pass, as does gate
+       simulation of the ``tap`` run from random starts and from all ones
+       at both levels (runs 602, 603).
    * - 2
      - A fill accepted three cycles after a tripping fill latched no fence
        at the port and read the counter after the trip's write had left the

@@ -323,3 +323,14 @@ runs/.
        shards without contention
      - trip decision, queue, membership read and four chunks; the bound is
        16
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``adba4df``, the last change under ``rtl/``. Both
+levels were laid out, routed and taken through the whole sign-off from it,
+and the changes that those runs called for lay in the testbench, the
+constraints and the layout scripts. From here on, a change under ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+given in its commit message, and the coverage and mutation checks of both
+levels run in CI (``make function``).
