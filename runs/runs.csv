@@ -16,3 +16,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 200-top-clock-tree,mmp_top,cts,,,,,,,,,,
 201-top-routed,mmp_top,routed,-0.2430,,0.0120,few edges,0,,,,,
 202-top-rerouted,mmp_top,routed,0.0006,0.0000,0.0101,few edges,0,,57595,346533,,
+601-top-first-signoff,mmp_top,signoff,0.0022,,0.0088,0,36,8529.5,48289,,6675a76,2026-12-22
+603-top-signoff,mmp_top,signoff,0.0099,0.0000,0.0058,0,0,8622.5,48289,60861,7f7ee0d,2026-12-22
