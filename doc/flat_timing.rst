@@ -97,11 +97,12 @@ paths. A missing SPEF and an unknown mode must fail too.
 Results
 -------
 
-Run of 2026-12-22 on the layouts built from commit 4a200a4. Each session
-took about a minute with four threads on 510,000 cells (60,500 of the top's
-own and 112,359 in each shard). Offsets are in
-ps from the spine registers' mean (508.3 ps at SS, 304.8 ps at FF). Slack is
-the worst in ps, and the total negative slack was 0 in every group and run.
+Run of 2026-12-22 on the layouts of run 603 (top from commit 7f7ee0d,
+shard unchanged since run 600). Each session took about a minute with four
+threads on 510,000 cells (60,861 of the top's own and 112,359 in each
+shard). Offsets are in ps from the spine registers' mean (507.0 ps at SS,
+308.9 ps at FF). Slack is the worst in ps, and the total negative slack was
+0 in every group and run.
 
 .. list-table::
    :header-rows: 1
@@ -118,55 +119,56 @@ the worst in ps, and the total negative slack was 0 in every group and run.
      - verdict and purge ports, setup
    * - func, capture, bist
      - SS
-     - -16.4 to +18.0
-     - 0.7
-     - 24.7
-     - 3.8 / 24.7
-     - 26.4 / 63.2
-     - 0.7 / 152.7
-     - 18.1 / 183.6
-     - 4.8
+     - -9.8 to +25.4
+     - 8.4
+     - 23.8
+     - 10.3 / 23.8
+     - 22.8 / 84.4
+     - 11.8 / 143.1
+     - 27.6 / 195.1
+     - 10.3
    * - func, capture, bist
      - FF
-     - -5.6 to +23.5
-     - 111.8
-     - 10.1
-     - 201.7 / 10.1
-     - 414.2 / 27.0
-     - 419.8 / 68.0
-     - 431.2 / 74.5
-     - 243.6
+     - -4.3 to +25.6
+     - 98.3
+     - 7.0
+     - 200.9 / 7.0
+     - 401.3 / 38.0
+     - 392.1 / 62.1
+     - 405.2 / 85.1
+     - 238.3
    * - shift
      - SS
-     - -16.4 to +18.0
-     - 620.6
-     - 24.7
-     - 9094.8 / 24.7
-     - 9117.4 / 63.2
-     - 9091.7 / 152.7
-     - 9109.1 / 183.6
-     - 9095.8
+     - -9.8 to +25.4
+     - 622.8
+     - 23.8
+     - 9101.3 / 23.8
+     - 9113.8 / 84.4
+     - 9102.8 / 143.1
+     - 9118.6 / 195.1
+     - 9101.3
    * - shift
      - FF
-     - -5.6 to +23.5
-     - 757.3
-     - 10.1
-     - 9292.7 / 10.1
-     - 9505.2 / 27.0
-     - 9510.8 / 68.0
-     - 9522.2 / 74.5
-     - 9334.6
+     - -4.3 to +25.6
+     - 743.8
+     - 7.0
+     - 9291.9 / 7.0
+     - 9492.3 / 38.0
+     - 9483.1 / 62.1
+     - 9496.2 / 85.1
+     - 9329.3
 
 Every run passed. The three at-speed modes gave the same worst figures. The
 port registers of each shard spread by 18 to 30 ps, which is the shard's own
-skew, and their mean lies within 10 ps of the spine's mean at SS and within
-12 ps at FF, so the tree meets the offset with about 6 ps to spare at the
-worst register. The worst output into the top's budget was
-``s3_purge_data[43]`` at SS, from the shard register
-``u_fence.purge_sequence[24]``, with 4.8 ps of slack against the 410 ps
-budget. The tightest path in the design at SS (0.7 ps) is a firm-purge path.
+skew, and their mean lies within 4 ps of the spine's mean at SS and within
+14 ps at FF, so the tree meets the offset with 4.4 ps to spare at the worst
+register. The tightest paths at SS are the verdict and purge outputs and
+the link inputs (10.3 ps) and the firm purge paths (11.8 ps), and the worst
+hold is on the link paths at FF (7.0 ps). The run of the layouts of commit
+4a200a4, before the fixes of run 601, gave 0.7 ps of setup and 10.1 ps of
+hold.
 
-With the shard clocks 150 ps late, the same layouts gave offsets of
+With the shard clocks 150 ps late, the layouts of commit 4a200a4 gave offsets of
 +144.0 to +173.1 ps at FF, hold of -147.0 ps on the link paths, and -86.4,
 -66.0 and -82.5 ps on the firm-stream, firm-purge and configuration paths.
 
