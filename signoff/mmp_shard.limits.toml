@@ -29,3 +29,9 @@ macro_mw.fakeram7_64x256 = 1.5
 [[goal]]
 figure = "bench_fill_rate_pct"
 min = 100
+
+# die at 62% utilization: 25,429 um2 of placed cells and macros at RTL freeze,
+# a square core and the 1.08 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 41900

@@ -95,3 +95,9 @@ macro_mw.fakeram_256x128 = 1.5
 [[goal]]
 figure = "bench_fill_rate_pct"
 min = 100
+
+# die from two columns of two shards at 62% utilization (204.68 um square),
+# a spine of 40 + 2 x 12 um and 4.32 um edge and column margins
+[[goal]]
+figure = "die_area_um2"
+max = 203600
