@@ -1,4 +1,4 @@
-EQCHECK_TARGETS := eqcheck eqcheck-shard eqcheck-top eqcheck-selftest
+EQCHECK_TARGETS := equivalence equivalence-selftest eqcheck-shard eqcheck-top eqcheck-selftest
 
 # Each level reads its own flow configuration, whose names clash, so it runs in a make of its own.
 ifndef EQ_LEVEL
@@ -7,16 +7,17 @@ SHARD_LAYOUT_STAGE ?= final
 TOP_LAYOUT_STAGE ?= final
 
 .PHONY: $(EQCHECK_TARGETS)
-eqcheck: eqcheck-shard eqcheck-top
+equivalence: eqcheck-shard eqcheck-top
+equivalence-selftest: eqcheck-selftest
 
 eqcheck-shard:
-	@$(MAKE) --no-print-directory -f tools/eqcheck.mk EQ_LEVEL=shard LAYOUT_STAGE=$(SHARD_LAYOUT_STAGE) level
+	@$(MAKE) --no-print-directory -f tools/equivalence.mk EQ_LEVEL=shard LAYOUT_STAGE=$(SHARD_LAYOUT_STAGE) level
 
 eqcheck-top:
-	@$(MAKE) --no-print-directory -f tools/eqcheck.mk EQ_LEVEL=top LAYOUT_STAGE=$(TOP_LAYOUT_STAGE) level
+	@$(MAKE) --no-print-directory -f tools/equivalence.mk EQ_LEVEL=top LAYOUT_STAGE=$(TOP_LAYOUT_STAGE) level
 
 eqcheck-selftest:
-	@$(MAKE) --no-print-directory -f tools/eqcheck.mk EQ_LEVEL=top level-selftest
+	@$(MAKE) --no-print-directory -f tools/equivalence.mk EQ_LEVEL=top level-selftest
 
 else
 
