@@ -64,7 +64,7 @@ model:
 
 # equivalence of each level's last flow netlist to the RTL
 equivalence: top
-	$(MAKE) -f tools/eqcheck.mk eqcheck eqcheck-selftest
+	$(MAKE) -f tools/equivalence.mk equivalence equivalence-selftest
 
 fourstate:
 	$(MAKE) -f tools/fourstate.mk fourstate
