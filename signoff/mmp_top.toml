@@ -26,6 +26,7 @@ sdc = ["constraints/mmp_top/bist.sdc"]
 [[macro]]
 name = "mmp_shard"
 lef = "build/mmp_shard/views/mmp_shard.lef"
+gds = "build/mmp_shard/views/mmp_shard.gds"
 lib = { slow = "build/mmp_shard/views/mmp_shard_SS.lib", typical = "build/mmp_shard/views/mmp_shard_TT.lib", fast = "build/mmp_shard/views/mmp_shard_FF.lib" }
 
 [[macro]]
