@@ -75,3 +75,26 @@ bench-fourstate: $(BENCH_DIR)/poppy/files.f
 	    | tee -a $(BENCH_DIR)/poppy/summary.txt; \
 	done
 	! grep -q -v 'BENCH PASS' $(BENCH_DIR)/poppy/summary.txt
+
+# one bench run on the final netlists of both levels: the routed top with the routed shard in
+# its four places, the platform's cell models and the project's macro models
+comma := ,
+SHARD_FINAL_NETLIST ?= build/mmp_shard/views/mmp_shard.v
+TOP_FINAL_NETLIST ?= build/mmp_top/final.v
+NETLIST_RUN ?= test=bist
+NETLIST_LOG ?= $(BENCH_DIR)/netlist/$(subst $(comma),_,$(subst =,_,$(NETLIST_RUN))).log
+NETLIST_CELLS := $(BENCH_DIR)/netlist/cells.v
+
+.PHONY: bench-netlist
+
+$(NETLIST_CELLS): tb/scan/cell_models.py
+	mkdir -p $(dir $@)
+	python3 tb/scan/cell_models.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
+
+# The cell models come last, because their timescale would otherwise carry over into the bench.
+# Flops start random, because the TAP leaves reset by TMS alone.
+bench-netlist: $(NETLIST_CELLS)
+	@mkdir -p $(dir $(NETLIST_LOG))
+	$(POPPY) sim +incdir+tb --timescale 1ns/1ps -nospecify -initreg random:1 --seed 1 --threads $(BENCH_THREADS) \
+	  $(BENCH_SOURCES) $(TOP_FINAL_NETLIST) $(SHARD_FINAL_NETLIST) $(MODEL_SOURCES) $(NETLIST_CELLS) --top mmp_tb \
+	  +$(subst $(comma), +,$(NETLIST_RUN)) +period_ns=$(PERIOD_NS) > $(NETLIST_LOG) 2>&1

@@ -1,7 +1,8 @@
 TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place resize detail_place repair \
                      cts grt drt fill final
 TOP_TARGETS := top-synth top-place top-route top-gds top-bumps top-picture top-clock-report \
-               top-clock-report-selftest top-slack top-clean $(addprefix top-,$(TOP_LAYOUT_STAGES))
+               top-clock-report-selftest top-slack top-views top-views-compare top-views-selftest top-clean \
+               $(addprefix top-,$(TOP_LAYOUT_STAGES))
 
 # The top's settings use the same names as the shard's, so its stages run in a make of their own.
 ifndef TOP_FLOW
@@ -135,6 +136,73 @@ top-clock-report-selftest: $(BUILD)/repair.odb
 	  CLOCK_REPORT=$(REPORTS)/clock_selftest.txt > $(LOGS)/clock_report_selftest.log 2>&1
 	@grep -q '^FAIL clk has no tree' $(REPORTS)/clock_selftest.txt
 	@echo "top-clock-report-selftest: the check failed on the placed top as expected"
+
+# Abstract, timing views and parasitics of the routed top for the chip, one session a corner. The
+# shard's views of the same corner are read in each.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+SHARD_VIEWS_ALL := $(SHARD_LEF) $(SHARD_SS_LIB) $(SHARD_TT_LIB) $(SHARD_FF_LIB)
+export VIEWS VIEWS_SDC_FILE TT_LIB_FILES
+
+$(STAMPS)/views.sum: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(TOP_SCRIPTS)views.tcl $(TOP_SCRIPTS)common.tcl $(TOP_CONFIG) $(SDC_SOURCES) $(SHARD_VIEWS_ALL),$(VIEW_CORNERS))
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) $(LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  VIEW_CORNER=$$corner $(LAYPNR) -threads $(THREADS) -no_init -exit $(TOP_SCRIPTS)views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "views $$corner: $$(( $$(date +%s) - start )) s"; \
+	done
+
+top-views: $(VIEWS)/$(DESIGN).lef
+
+# Each corner's view against the routed top in the same corner: the layout's arcs in one session,
+# then the view's in a netlist of its own under the same constraints, and the table.
+COMPARE_SCRIPT := scripts/compare_views.tcl
+COMPARE_OUT ?= $(BUILD)/compare
+COMPARE_CORNERS ?= $(VIEW_CORNERS)
+
+# corner, view to judge, output folder
+define compare_views
+	@mkdir -p $(3)
+	@rm -f $(3)/$(1)_*.txt
+	COMPARE_SIDE=layout COMPARE_CORNER=$(1) COMPARE_LAYOUT=$(BUILD)/final.odb COMPARE_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	  COMPARE_ARCS=$(3)/$(1)_layout.txt $(LAYPNR) -threads $(THREADS) -no_init -exit $(COMPARE_SCRIPT) \
+	  > $(3)/$(1)_layout.log 2>&1 || { tail -20 $(3)/$(1)_layout.log; exit 1; }
+	COMPARE_SIDE=view COMPARE_CORNER=$(1) COMPARE_VIEW=$(2) COMPARE_ARCS=$(3)/$(1)_view.txt \
+	  COMPARE_REFERENCE=$(3)/$(1)_layout.txt COMPARE_TABLE=$(3)/$(1)_table.txt \
+	  $(LAYPNR) -threads $(THREADS) -no_init -exit $(COMPARE_SCRIPT) > $(3)/$(1)_view.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(3)/$(1)_table.txt 2>/dev/null || tail -20 $(3)/$(1)_view.log; exit $$status
+endef
+
+top-views-compare: $(VIEWS)/$(DESIGN).lef
+	@failed=; for corner in $(COMPARE_CORNERS); do \
+	  $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 compare-$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "top-views-compare: failed at$$failed"; exit 1; fi
+
+compare-%:
+	$(call compare_views,$*,$(VIEWS)/$(DESIGN)_$*.lib,$(COMPARE_OUT))
+
+# The slow view judged against the fast layout must fail its arcs, and a missing view must fail
+# before any timing.
+SELFTEST_OUT := $(COMPARE_OUT)/selftest
+top-views-selftest: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(LOGS)
+	@! $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 compare-selftest-corner > $(LOGS)/compare_selftest.log 2>&1
+	@grep -q '^FAIL .* port arcs differ from the layout at FF' $(SELFTEST_OUT)/corner/FF_table.txt
+	@! $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 compare-selftest-missing >> $(LOGS)/compare_selftest.log 2>&1
+	@grep -q '^FAIL missing input: .*absent.lib' $(SELFTEST_OUT)/missing/FF_table.txt
+	@grep -h '^FAIL' $(SELFTEST_OUT)/corner/FF_table.txt $(SELFTEST_OUT)/missing/FF_table.txt
+	@echo "top-views-selftest: the slow view against the fast layout and a missing view failed as expected"
+
+compare-selftest-corner:
+	$(call compare_views,FF,$(VIEWS)/$(DESIGN)_SS.lib,$(SELFTEST_OUT)/corner)
+
+compare-selftest-missing:
+	$(call compare_views,FF,$(SELFTEST_OUT)/absent.lib,$(SELFTEST_OUT)/missing)
 
 # GDS by the platform's KLayout merge. The fake SRAMs have no layout, and the shard has none until
 # its routed views hold a GDS, so until then it stays an empty cell of the size of its LEF.
