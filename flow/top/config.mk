@@ -9,10 +9,12 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 RTL_PARAMETERS :=
 SDC_FILE := constraints/$(DESIGN)/flow.sdc
+VIEWS_SDC_FILE := constraints/$(DESIGN)/views.sdc
 SHARD_VIEWS := build/mmp_shard/views
 SHARD_LEF := $(SHARD_VIEWS)/mmp_shard.lef
 SHARD_SS_LIB := $(SHARD_VIEWS)/mmp_shard_SS.lib
 SHARD_FF_LIB := $(SHARD_VIEWS)/mmp_shard_FF.lib
+SHARD_TT_LIB := $(SHARD_VIEWS)/mmp_shard_TT.lib
 
 # libraries, first threshold first
 VT_ORDER := RVT LVT SLVT
@@ -27,10 +29,16 @@ ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+tt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz
 MACROS := fakeregfile_64x64 fakeram_256x128
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 SS_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(SHARD_SS_LIB)
 FF_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call ff_libs,$(vt))) $(MACRO_LIBS) $(SHARD_FF_LIB)
+TT_LIB_FILES := $(foreach vt,$(VT_ORDER),$(call tt_libs,$(vt))) $(MACRO_LIBS) $(SHARD_TT_LIB)
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
