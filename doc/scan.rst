@@ -49,6 +49,31 @@ so a chain of odd length delivers its input inverted.
 Shard segments must be equal to within one flop and top segments too, so the 16 chains differ by
 at most two flops, well inside the 1% allowed.
 
+Test program view
+~~~~~~~~~~~~~~~~~
+
+To the tester, chain K runs from the top port ``scan_in[K]`` to the top port ``scan_out[K]``, with
+``test_mode`` set through the TAP's SCAN register and ``scan_en`` at 1. A load or unload takes one
+shift cycle per flop of the chain, because the lockup latches add none. The value at ``scan_out[K]``
+after shift cycle c + L is the value applied at ``scan_in[K]`` in cycle c, where L is the chain's
+length, and it is inverted where the table below says so. A value captured in the flop at position
+p (1 next to ``scan_in``) reaches ``scan_out`` after L - p shift cycles, inverted where L - p + 1
+is odd, because it passes the output of that flop and of every flop after it.
+
+Every ``SDFH`` flop drives the chain from ``QN``, so each flop inverts once. Buffers and inverters
+on the scan path are counted too. In the final layouts the inversion at ``scan_out`` equals the
+parity of the chain's length in every chain.
+
+Chain summary
+~~~~~~~~~~~~~
+
+The table is generated from the chain map of the final layouts by ``make -f scripts/handoff.mk
+handoff-chains``, and its first line names the layouts. Places are cell centres in the top's
+frame, in um. ``scan_lockup_shard_K`` is placed in the top and ``scan_lockup_out_I`` in the shard
+that the chain passes.
+
+.. include:: generated/chains.rst
+
 Placement order
 ---------------
 
@@ -181,6 +206,58 @@ chain for the shift bench. Hops are Manhattan distances between cell centres.
    * - an input it can't read
      -
 
+Hand-off chain map
+~~~~~~~~~~~~~~~~~~
+
+``handoff-chains`` runs the chain map on the routed DEFs of both levels (``HANDOFF_SHARD_DEF`` and
+``HANDOFF_TOP_DEF``, by default ``build/mmp_shard/final.def`` and ``build/mmp_top/final.def``) with
+``--export``, which writes the map as a TSV file. It fails on any fault of the checks above. The
+files are written to ``build/handoff/chains``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mmp_shard.tsv``
+     - the shard's four segments from ``scan_in[I]`` to ``scan_out[I]``, in the shard's own frame
+   * - ``mmp_top.tsv``
+     - the top's own cells of the 16 chains, with their lockup latches, and the top's cells off the
+       chains
+   * - ``chains.tsv``
+     - the 16 chains from ``scan_in[K]`` through the top and the shard to ``scan_out[K]``, with the
+       shard's cells placed in the top's frame (``u_shard2`` and ``u_shard3`` are mirrored)
+   * - ``mmp_shard_map.txt``, ``mmp_top_map.txt``
+     - the chain maps of the check
+
+Each TSV file starts with a line that names the DEFs and their dates, then the column names. Every
+chain is listed in shift order from its ``scan_in`` port to its ``scan_out`` port, followed by the
+cells off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``
+     - chain number, ``-`` for a cell off the chains
+   * - ``position``
+     - the flop's place in the chain from 1 at ``scan_in``, ``-`` for ports and latches
+   * - ``kind``
+     - ``port``, ``flop``, ``latch`` (lockup latch) or ``off``
+   * - ``partition``
+     - ``top``, the shard instance (``u_shard0`` to ``u_shard3``), or ``shard`` in the shard's own file
+   * - ``cell``, ``master``
+     - instance name in its level and its cell
+   * - ``clock``
+     - the clock port at the root of the cell's clock pin (``clk``, ``aclk`` or ``tck``)
+   * - ``x_um``, ``y_um``
+     - cell centre, or the port's pin place
+   * - ``hop_um``
+     - Manhattan distance to the previous cell or port of the chain
+   * - ``note``
+     - at ``scan_out``: ``inverted`` or ``not inverted``. For a cell off the chains: the reason.
+
 Shift simulation
 ----------------
 
@@ -293,6 +370,13 @@ The checks of the routed levels are in ``scripts/final_checks.mk``:
 
    make -f scripts/final_checks.mk final-checks           # every part on the routed levels
    make -f scripts/final_checks.mk final-checks-selftest  # every part must fail on its bad input
+
+The hand-off files are written by ``scripts/handoff.mk``:
+
+.. code-block:: sh
+
+   make -f scripts/handoff.mk handoff-chains    # chain map export of the final layouts, and the table above
+   make -f scripts/handoff.mk handoff-selftest  # each hand-off script must fail on its bad input
 
 Everything else is written under ``build/scan``. ``SHARD_NETLIST``, ``TOP_NETLIST``, ``SHARD_CHAINS``
 and ``TOP_CHAINS`` point the simulation at other netlists, for example the final ones with a chain

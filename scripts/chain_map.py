@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Chain map of a stitched DEF (a shard alone, or the top with the shard's DEF), with its checks."""
 import argparse
+import os
 import re
 import sys
+import time
 
 MAX_HOP_UM = 30.0
 BALANCE_PCT = 1.0
@@ -75,7 +77,7 @@ def statements(lines, start):
 
 def read_def(path):
     lines = open(path).read().split("\n")
-    design = {"path": path, "units": None, "components": {}, "pins": {}, "nets": {}, "net_of": {}}
+    design = {"path": path, "units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "net_of": {}}
     sections = {}
     for number, line in enumerate(lines):
         words = line.split()
@@ -83,6 +85,8 @@ def read_def(path):
             continue
         if words[0] == "UNITS":
             design["units"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            design["die"] = [int(value) for value in re.findall(r"-?\d+", line)]
         elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) >= 2:
             sections[words[0]] = number + 1
     for section in ("COMPONENTS", "PINS", "NETS"):
@@ -246,7 +250,7 @@ class Chains:
             self.on_chain[area].add(target)
             x, y = level.center(target)
             cells.append({"name": target, "kind": kind, "area": area, "clock": level.clock_of(target),
-                          "x": x, "y": y})
+                          "master": level.master(target), "x": x, "y": y})
             if kind == "flop":
                 inverted = not inverted
             net = level.output_net(target)
@@ -265,7 +269,7 @@ class Chains:
             else:
                 reason = None
                 self.fault(f"{area}: {clean(inst)} ({master}) is on no chain and has no reason to be off")
-            rows.append((area, clean(inst), master, clock or "-", reason or "none"))
+            rows.append((area, clean(inst), master, clock or "-", reason or "none", *level.center(inst)))
         return rows
 
 
@@ -316,6 +320,8 @@ def main():
     parser.add_argument("--shard-master", default="mmp_shard")
     parser.add_argument("--map", required=True, help="chain map to write")
     parser.add_argument("--summary", help="chain, length and inversion as TSV, for the shift bench")
+    parser.add_argument("--export", help="every cell of every chain and the cells off the chains as TSV, "
+                        "shard cells placed in the top's frame when --def is the top")
     parser.add_argument("--max-hop", type=float, default=MAX_HOP_UM)
     parser.add_argument("--balance", type=float, default=BALANCE_PCT)
     parser.add_argument("--sync-first-stage", default=SYNC_FIRST_STAGE)
@@ -338,6 +344,12 @@ def main():
         print(f"FAIL chain map input: {type(error).__name__}: {error}")
         return 1
     write_map(args, *result, chains.faults)
+    if args.export:
+        try:
+            write_export(args, result[0], result[2], top, shard)
+        except (OSError, Unparsed, KeyError) as error:
+            print(f"FAIL chain map export: {type(error).__name__}: {error}")
+            return 1
     for fault in chains.faults[:PRINTED_FAULTS]:
         print(f"FAIL {fault}")
     if len(chains.faults) > PRINTED_FAULTS:
@@ -380,7 +392,7 @@ def build(chains, args, top, shard):
     if top is None:
         for index, (cells, inverted, complete) in sorted(segments.items()):
             rows.append({"chain": index, "scan_in": f"scan_in[{index}]", "cells": cells, "inverted": inverted,
-                         "complete": complete})
+                         "complete": complete, "scan_out": f"scan_out[{index}]"})
     else:
         shards = sorted(name for name, component in top.design["components"].items()
                         if component["master"] == args.shard_master)
@@ -411,7 +423,7 @@ def build(chains, args, top, shard):
             elif stop is not None:
                 chains.fault(f"chain {index} reaches {stop[1]} without passing a shard")
             rows.append({"chain": index, "scan_in": port, "cells": cells, "inverted": inverted,
-                         "complete": complete})
+                         "complete": complete, "scan_out": f"scan_out[{index}]"})
         for index in ports(top.design, "scan_out"):
             if not any(row["chain"] == index and row["complete"] for row in rows):
                 chains.fault(f"top port scan_out[{index}] is not driven by a complete chain")
@@ -493,13 +505,76 @@ def write_map(args, rows, lengths, off, faults):
                           f"{cell['clock'] or '-':5s}  {cell['x']:8.2f} {cell['y']:8.2f}  {hop:>6s}  "
                           f"{clean(cell['name'])}\n")
         out.write("\noff the chains\n")
-        for area, name, master, clock, reason in off:
+        for area, name, master, clock, reason, x, y in off:
             out.write(f"{area:5s}  {clock:5s}  {master:24s}  {name}  ({reason})\n")
     if args.summary:
         with open(args.summary, "w") as out:
             out.write("chain\tlength\tinverted\n")
             for row in rows:
                 out.write(f"{row['chain']}\t{lengths[row['chain']]}\t{int(row['inverted'])}\n")
+
+
+# unit vectors of a placed shard's frame in the top's, by DEF orientation
+FRAMES = {"N": (1, 1), "FN": (-1, 1), "S": (-1, -1), "FS": (1, -1)}
+
+
+def to_top(top, shard, instance, x, y):
+    component = top.design["components"][instance]
+    die = shard.design["die"]
+    if die is None or len(die) < 4:
+        raise Unparsed(f"{shard.design['path']}: no DIEAREA")
+    if component["orient"] not in FRAMES:
+        raise Unparsed(f"{instance} is placed {component['orient']}")
+    units = shard.design["units"]
+    x, y = x - die[0] / units, y - die[1] / units
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    sign_x, sign_y = FRAMES[component["orient"]]
+    return (component["x"] + (x if sign_x > 0 else width - x),
+            component["y"] + (y if sign_y > 0 else height - y))
+
+
+def stamp(path):
+    return f"{path} ({time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))})"
+
+
+def write_export(args, rows, off, top, shard):
+    level = top or shard
+    with open(args.export, "w") as out:
+        out.write(f"# chain map of {stamp(args.def_file)}" + (f" with {stamp(args.shard_def)}" if top else "") + "\n")
+        out.write("chain\tposition\tkind\tpartition\tcell\tmaster\tclock\tx_um\ty_um\thop_um\tnote\n")
+        for row in rows:
+            entries = [port_entry(level, row["scan_in"], "")]
+            position = 0
+            for cell in row["cells"]:
+                x, y = cell["x"], cell["y"]
+                if "instance" in cell:
+                    x, y = to_top(top, shard, cell["instance"], x, y)
+                if cell["kind"] == "flop":
+                    position += 1
+                entries.append((position if cell["kind"] == "flop" else "-", cell["kind"],
+                                cell.get("instance", cell["area"]), clean(cell["name"]), cell["master"],
+                                cell["clock"] or "-", x, y, ""))
+            note = ("inverted" if row["inverted"] else "not inverted") if row["complete"] else "not reached"
+            entries.append(port_entry(level, row["scan_out"], note))
+            previous = None
+            for position, kind, partition, name, master, clock, x, y, note in entries:
+                hop = "-"
+                if previous is not None and None not in (x, previous[0]):
+                    hop = f"{abs(x - previous[0]) + abs(y - previous[1]):.3f}"
+                out.write(f"{row['chain']}\t{position}\t{kind}\t{partition}\t{name}\t{master}\t{clock}\t"
+                          f"{place(x)}\t{place(y)}\t{hop}\t{note}\n")
+                previous = (x, y)
+        for area, name, master, clock, reason, x, y in off:
+            out.write(f"-\t-\toff\t{area}\t{name}\t{master}\t{clock}\t{place(x)}\t{place(y)}\t-\t{reason}\n")
+
+
+def port_entry(level, port, note):
+    pin = level.design["pins"].get(port, {})
+    return ("-", "port", "top" if level.block_pins else "shard", port, "-", "-", pin.get("x"), pin.get("y"), note)
+
+
+def place(value):
+    return "-" if value is None else f"{value:.3f}"
 
 
 if __name__ == "__main__":

@@ -904,6 +904,8 @@ module mmp_tb;
     for (int m = 0; m < 84; m++) begin
       bit [8:0] result;
       result = out[2 + 9 * m +: 9];
+      $display("bist macro %0d %s: %s, first failing address %0d, seeded %0d", m, macro_path(m),
+               result[8] ? "fail" : "pass", result[7:0], faulty[m]);
       if (faulty[m]) begin
         if (result !== {1'b1, 8'd5})
           fail($sformatf("bist macro %0d result %b, the seeded fault wants fail at address 5", m, result));
