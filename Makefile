@@ -4,10 +4,12 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS := mmp_shard mmp_top
 
-.PHONY: all ci ci-function ci-flow shard top early routed bumps handoff check-floorplan selftests equivalence \
+.PHONY: all ci shard top early routed bumps handoff check-floorplan selftests equivalence \
         fourstate function model unit clean signoff signoff-checks
 
 all: top
+
+include scripts/handoff.mk
 
 # layout of each level, synthesis to GDS; the top reads the routed shard's views
 shard:
@@ -18,8 +20,8 @@ top: shard
 
 # constraints and taps of each placed level, before routing
 early: top
-	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def
-	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def
+	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def --out build/signoff/early_mmp_shard
+	$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def --out build/signoff/early_mmp_top
 
 # the routed levels: macros, supplies, routing and slack, with signoff/pending's rows; the constraints are checked by the early runs
 ROUTED_CHECKS := macros,grid,routing,slack
@@ -27,20 +29,25 @@ routed: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard
 	$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top
 
-# hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints
+# hand-off of each level: GDS, abstract, timing views and parasitics at SS, TT and FF, netlist and
+# the constraints of every mode; the top's views are held to its layout. Then the chain map and the
+# BIST result of the final netlists.
 handoff: top
-	@mkdir -p build/handoff/mmp_shard build/handoff/mmp_top
-	cp build/mmp_shard/views/mmp_shard.{gds,lef,v,sdc} build/mmp_shard/views/mmp_shard_{SS,TT,FF}.{lib,spef} \
+	@mkdir -p build/handoff/mmp_shard/sdc build/handoff/mmp_top/sdc
+	$(MAKE) -f tools/top.mk top-views top-views-compare top-views-selftest
+	cp build/mmp_shard/views/mmp_shard.{gds,lef,v} build/mmp_shard/views/mmp_shard_{SS,TT,FF}.{lib,spef} \
 	  build/handoff/mmp_shard/
 	cp build/mmp_top/final.gds build/handoff/mmp_top/mmp_top.gds
 	cp build/mmp_top/final.v build/handoff/mmp_top/mmp_top.v
-	cp build/mmp_top/final.spef build/handoff/mmp_top/mmp_top.spef
-	cp build/mmp_top/final.sdc build/handoff/mmp_top/mmp_top.sdc
+	cp build/mmp_top/views/mmp_top.lef build/mmp_top/views/mmp_top_{SS,TT,FF}.{lib,spef} build/handoff/mmp_top/
+	cp constraints/mmp_shard/*.sdc build/handoff/mmp_shard/sdc/
+	cp constraints/mmp_top/*.sdc build/handoff/mmp_top/sdc/
+	$(MAKE) -f scripts/handoff.mk handoff-chains handoff-bist handoff-selftest
 
 # the bumps that the top's sign-off reads are those of its power grid
+BUMPS_CHECK = $(MAKE) -j1 -f tools/top.mk top-bumps && cmp build/mmp_top/power_sources.toml signoff/mmp_top.bumps.toml
 bumps: top
-	$(MAKE) -f tools/top.mk top-bumps
-	cmp build/mmp_top/power_sources.toml signoff/mmp_top.bumps.toml
+	$(BUMPS_CHECK)
 
 check-floorplan: top
 	$(MAKE) -f scripts/check_floorplan.mk check-floorplan
@@ -69,41 +76,68 @@ equivalence: top
 fourstate:
 	$(MAKE) -f tools/fourstate.mk fourstate
 
-# what CI runs: the function checks beside the flow, then the checks of the laid-out levels;
-# each step's time goes to build/ci_times.txt
-STEP = @start=$$(date +%s); $(1); status=$$?; echo "$(2) $$(( $$(date +%s) - start )) s" >> build/ci_times.txt; exit $$status
+# A step's verdict, start and length go to a list, so that steps run side by side can be read
+# afterwards. Arguments: command, name, list.
+RUN_STEP = @mkdir -p $(dir $(3)); start=$$(date +%s); $(1); status=$$?; \
+  echo "$(2) $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) from $$(date -u -d @$$start +%H:%M:%S), $$(( $$(date +%s) - start )) s" >> $(3); \
+  exit $$status
+
+# what CI runs: the function checks beside the flow, and each check of a laid-out level as soon
+# as its level is built
+CI_TIMES := build/ci_times.txt
+CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-bumps \
+            ci-equivalence ci-fourstate
+.PHONY: ci-shard ci-top $(CI_STEPS)
 
 ci:
-	@mkdir -p build; rm -f build/ci_times.txt
-	$(call STEP,$(MAKE) selftests,selftests)
-	$(call STEP,$(MAKE) -j2 ci-function ci-flow,function-and-flow)
-	$(call STEP,$(MAKE) check-floorplan,floorplan)
-	$(call STEP,$(MAKE) bumps,bumps)
-	$(call STEP,$(MAKE) routed,routed)
-	$(call STEP,$(MAKE) equivalence,equivalence)
-	$(call STEP,$(MAKE) fourstate,fourstate)
-	$(call STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def,early-shard)
-	$(call STEP,$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def,early-top)
-	@cat build/ci_times.txt
+	@mkdir -p build; rm -f $(CI_TIMES)
+	$(call RUN_STEP,$(MAKE) selftests,selftests,$(CI_TIMES))
+	@$(MAKE) -k -j 12 $(CI_STEPS); status=$$?; sort -k4 $(CI_TIMES); exit $$status
 
-ci-function: function
+ci-function:
+	$(call RUN_STEP,$(MAKE) -j1 function,function,$(CI_TIMES))
 
-ci-flow: top
+ci-shard:
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/flow.mk final,flow-shard,$(CI_TIMES))
 
-# Sign-off from a clean rebuild: every level to GDS and its hand-off views, the whole sign-off of the
-# shard and then of the top, the BIST power configurations, and the project's own checks on the
-# final layouts. Every step runs whatever the others gave, and the target fails if one failed.
+ci-top: ci-shard
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/top.mk top-route top-gds,flow-top,$(CI_TIMES))
+
+ci-routed-shard: ci-shard
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard,routed-shard,$(CI_TIMES))
+
+ci-early-shard: ci-shard
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def --out build/signoff/early_mmp_shard,early-shard,$(CI_TIMES))
+
+ci-routed-top: ci-top
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top,routed-top,$(CI_TIMES))
+
+ci-early-top: ci-top
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml --early build/mmp_top/repair.def --out build/signoff/early_mmp_top,early-top,$(CI_TIMES))
+
+ci-floorplan: ci-top
+	$(call RUN_STEP,$(MAKE) -j1 -f scripts/check_floorplan.mk check-floorplan,floorplan,$(CI_TIMES))
+
+ci-bumps: ci-top
+	$(call RUN_STEP,$(BUMPS_CHECK),bumps,$(CI_TIMES))
+
+ci-equivalence: ci-top
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/equivalence.mk equivalence equivalence-selftest,equivalence,$(CI_TIMES))
+
+ci-fourstate: ci-top
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/fourstate.mk fourstate,fourstate,$(CI_TIMES))
+
+# Sign-off from a clean rebuild: every level to GDS and its hand-off views, then the whole
+# sign-off of the shard and, on its pass, of the top. The BIST power configurations, the
+# equivalence proofs and the project's own checks on the final layouts run beside them. Every
+# step runs whatever the others gave, and the target fails if one failed.
 SIGNOFF_RUNS := build/signoff
-SIGNOFF_STEPS := \
-  "$(SIGNOFF) run signoff/mmp_shard.toml -j 4 --out $(SIGNOFF_RUNS)/mmp_shard" \
-  "$(SIGNOFF) run signoff/mmp_top.toml -j 4 --out $(SIGNOFF_RUNS)/mmp_top" \
-  "$(SIGNOFF) run signoff/mmp_shard-bist.toml --only power,ir -j 4 --out $(SIGNOFF_RUNS)/mmp_shard-bist" \
-  "$(SIGNOFF) run signoff/mmp_top-bist.toml --only power,ir -j 4 --out $(SIGNOFF_RUNS)/mmp_top-bist" \
-  "$(MAKE) bumps" \
-  "$(MAKE) equivalence" \
-  "$(MAKE) fourstate" \
-  "$(MAKE) -f scripts/final_checks.mk final-checks final-checks-selftest" \
-  "$(MAKE) -f tools/flat.mk flat-timing flat-timing-selftest"
+SIGNOFF_TIMES := $(SIGNOFF_RUNS)/steps.txt
+SIGNOFF_THREADS := 8
+POWER_CHECKS := power,ir
+SIGNOFF_STEPS := signoff-shard signoff-top signoff-shard-bist signoff-top-bist signoff-bumps \
+                 signoff-equivalence signoff-fourstate signoff-final-checks signoff-flat-timing
+.PHONY: $(SIGNOFF_STEPS)
 
 signoff:
 	$(MAKE) clean
@@ -111,14 +145,35 @@ signoff:
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	@mkdir -p $(SIGNOFF_RUNS); rm -f $(SIGNOFF_RUNS)/steps.txt; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if eval "$$step"; then result=passed; else result=FAILED; failed=1; fi; \
-	  echo "$$result $$(( $$(date +%s) - start )) s  $$step" | tee -a $(SIGNOFF_RUNS)/steps.txt; \
-	done; \
-	cat $(SIGNOFF_RUNS)/steps.txt; exit $$failed
+	@mkdir -p $(SIGNOFF_RUNS); rm -f $(SIGNOFF_TIMES)
+	@$(MAKE) -k -j 9 $(SIGNOFF_STEPS); status=$$?; sort -k4 $(SIGNOFF_TIMES); exit $$status
+
+signoff-shard:
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_shard,shard,$(SIGNOFF_TIMES))
+
+signoff-top: signoff-shard
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_top,top,$(SIGNOFF_TIMES))
+
+signoff-shard-bist:
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_shard-bist,shard-bist,$(SIGNOFF_TIMES))
+
+signoff-top-bist: signoff-shard-bist
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top-bist.toml -D shard_run=mmp_shard-bist --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_top-bist,top-bist,$(SIGNOFF_TIMES))
+
+signoff-bumps:
+	$(call RUN_STEP,$(BUMPS_CHECK),bumps,$(SIGNOFF_TIMES))
+
+signoff-equivalence:
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/equivalence.mk equivalence equivalence-selftest,equivalence,$(SIGNOFF_TIMES))
+
+signoff-fourstate:
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/fourstate.mk fourstate,fourstate,$(SIGNOFF_TIMES))
+
+signoff-final-checks:
+	$(call RUN_STEP,$(MAKE) -j1 -f scripts/final_checks.mk final-checks final-checks-selftest,final-checks,$(SIGNOFF_TIMES))
+
+signoff-flat-timing:
+	$(call RUN_STEP,$(MAKE) -j1 -f tools/flat.mk flat-timing flat-timing-selftest,flat-timing,$(SIGNOFF_TIMES))
 
 clean:
 	rm -rf build/mmp_shard build/mmp_top build/signoff build/scan build/model build/bench build/unit
