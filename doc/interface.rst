@@ -312,8 +312,10 @@ trips is itself counted at every level and sends its firm update.
 At the firm level the window is counted in units of 256 ticks:
 ``(t[31:8] - start) mod 2^24 >= W``.
 
-Two parties of one fill are applied in party order: party 1 sees party 0's
-update when both name one entry.
+At the class and group levels, two parties of one fill are applied in party
+order: party 1 sees party 0's update when both name one entry. At the firm
+level each party's update travels on its own lane's stream, so the two may
+reach one firm entry in either order.
 
 Every counter entry has a valid bit in flops. The core reset, a re-arm of the
 slot at that level and the end of BIST clear it. An invalid entry reads as an
@@ -406,11 +408,15 @@ Order of requests that meet
 
    * - requests
      - outcome
-   * - both parties of one fill on one bank or one entry
+   * - both parties of one fill on one class or group bank or entry
      - party 0 first, then party 1, which sees party 0's result
    * - one entry updated in successive cycles from either lane
      - each update sees the previous one (forwarding), exactly as if the
        fills were applied one at a time in fill order
+   * - firm updates that meet on one firm entry from different streams,
+       the two parties of one fill included
+     - the order is free, and the updates of each stream are applied in
+       its fill order
    * - a configuration write of a table or profile and a fill in flight
      - free for fills accepted between the request and its response; fills
        accepted after the response see the new value
@@ -615,3 +621,33 @@ are then clear.
      - class banks (bank 0 words 0 to 3, bank 1 words 0 to 3), group banks
        (bank 0 words 0 to 1, bank 1 words 0 to 1), class table copies 0 and
        1, membership 0 to 3
+
+BIST timing
+-----------
+
+The start bit is loaded at the rising ``tck`` edge that leaves Update-DR and
+crosses into ``clk`` through two flops. The times below count rising ``clk``
+edges from that ``tck`` edge, for a block that is idle when the bit is loaded
+(no fill offered, no purge presented, and no firm update or configuration
+access in flight). On a busy block ``bist_run`` waits for the drain, and
+``done`` follows it by the same 3,217 edges.
+
+.. list-table:: BIST events on an idle block
+   :header-rows: 1
+
+   * - event
+     - rising ``clk`` edge after the start bit is loaded
+   * - ``bist_start`` at the shards
+     - 3
+   * - ``bist_run``
+     - 7
+   * - ``done`` set in the BIST register
+     - 3,224
+
+Of the 3,217 edges from ``bist_run`` to ``done``, 2,560 are the march on the
+256-word macros (ten operations a word) and 648 shift the shards' result
+chain into the top. ``done`` reaches the TAP through two ``tck`` flops, so a
+capture shows ``done`` as it stood two rising ``tck`` edges before the edge
+that leaves Capture-DR (from Run-Test/Idle, the edge that leaves it). Where a
+``tck`` edge falls within a flop's resolution window of a ``clk`` edge, either
+crossing can take one edge more.

@@ -41,6 +41,24 @@ package mmp_ref_pkg;
     longint delta;
   } counter_t;
 
+  typedef struct packed {
+    bit tripped;
+    bit valid;
+    bit [23:0] start;
+    bit [63:0] vol;
+    bit signed [63:0] delta;
+  } firm_state_t;
+
+  // one firm update with the profile values it was counted against
+  typedef struct {
+    bit [23:0] t;
+    longint unsigned qty;
+    longint delta;
+    bit [31:0] window;
+    bit [31:0] vol_limit;
+    bit [31:0] delta_limit;
+  } firm_step_t;
+
   typedef struct {
     bit pend;
     bit unseen;
@@ -188,6 +206,199 @@ package mmp_ref_pkg;
     return r;
   endfunction
 
+  // The updates of one firm entry since the block was last drained. Each stream keeps its fill
+  // order and the order among streams is free, so every interleaving is followed. A node holds
+  // the states reached after a given number of updates from each stream, and the node with every
+  // update applied gives the outcomes that the block may show.
+  class firm_orders;
+    int streams[$];
+    firm_step_t steps[8][$];
+    firm_state_t nodes[bit [127:0]][$];
+    bit [127:0] last;
+    bit can_trip;
+    bit unknown;
+
+    function new();
+      firm_state_t fresh;
+      fresh = '{default: 0};
+      nodes[0].push_back(fresh);
+      last = 0;
+      can_trip = 0;
+      unknown = 0;
+    endfunction
+
+    function bit never_trips(firm_step_t u);
+      return u.vol_limit >= 32'hF_FFFF && u.delta_limit >= 32'h8_0000;
+    endfunction
+
+    // Updates that can trip nothing leave only the tripped flags worth keeping. Their counters
+    // are given up once they have too many orders, and a later update that can trip then fails.
+    function void forget();
+      firm_state_t base[$];
+      firm_state_t flags[$];
+      firm_state_t flag;
+      base = nodes[0];
+      foreach (base[i]) begin
+        flag = '{tripped: base[i].tripped, default: 0};
+        merge(flags, flag);
+      end
+      streams.delete();
+      foreach (steps[d])
+        steps[d].delete();
+      nodes.delete();
+      nodes[0] = flags;
+      last = 0;
+      unknown = 1;
+    endfunction
+
+    function int dim_of(int stream);
+      foreach (streams[d])
+        if (streams[d] == stream)
+          return d;
+      streams.push_back(stream);
+      return streams.size() - 1;
+    endfunction
+
+    function bit [127:0] key(int x[8]);
+      bit [127:0] k;
+      k = 0;
+      for (int d = 0; d < 8; d++)
+        k[16 * d +: 16] = x[d];
+      return k;
+    endfunction
+
+    function firm_state_t apply(firm_state_t e, firm_step_t u);
+      if (e.tripped)
+        return e;
+      if (!e.valid || 24'(u.t - e.start) >= u.window) begin
+        e.valid = 1;
+        e.start = u.t;
+        e.vol = sat_u(0, u.qty, 20);
+        e.delta = sat_s(0, u.delta, 20);
+      end else begin
+        e.vol = sat_u(e.vol, u.qty, 20);
+        e.delta = sat_s(e.delta, u.delta, 20);
+      end
+      // the counter of a tripped firm is not seen again before its re-arm
+      if (e.vol > u.vol_limit || magnitude(e.delta) > u.delta_limit)
+        e = '{tripped: 1, default: 0};
+      return e;
+    endfunction
+
+    function void merge(ref firm_state_t states[$], input firm_state_t e);
+      foreach (states[i])
+        if (states[i] == e)
+          return;
+      states.push_back(e);
+    endfunction
+
+    // Party 1 of a fill follows party 0 of the same fill when both name this firm. Returns 0
+    // where the outcome rests on more orders than are followed.
+    function bit add(int stream, firm_step_t u);
+      int d;
+      int dims;
+      int x[8];
+      longint added;
+      if (unknown) begin
+        firm_state_t flags[$];
+        flags = nodes[0];
+        foreach (flags[i])
+          if (!flags[i].tripped && !never_trips(u))
+            return 0;
+        return 1;
+      end
+      d = dim_of(stream);
+      steps[d].push_back(u);
+      dims = streams.size();
+      can_trip |= !never_trips(u);
+      added = 1;
+      for (int j = 0; j < dims; j++)
+        if (j != d)
+          added *= steps[j].size() + 1;
+      if (nodes.num() + added > (can_trip ? 400000 : 4096)) begin
+        if (can_trip)
+          return 0;
+        forget();
+        return 1;
+      end
+      foreach (x[j])
+        x[j] = 0;
+      x[d] = steps[d].size();
+
+      // new nodes in odometer order, so each predecessor on another stream comes first
+      forever begin
+        firm_state_t reached[$];
+        for (int j = 0; j < dims; j++) begin
+          int y[8];
+          bit [127:0] from;
+          firm_step_t v;
+          firm_state_t earlier[$];
+          if (x[j] == 0)
+            continue;
+          y = x;
+          y[j]--;
+          from = key(y);
+          if (!nodes.exists(from))
+            continue;
+          v = steps[j][x[j] - 1];
+          earlier = nodes[from];
+          foreach (earlier[i])
+            merge(reached, apply(earlier[i], v));
+        end
+        if (reached.size() != 0)
+          nodes[key(x)] = reached;
+        begin
+          int k;
+          for (k = 0; k < dims; k++) begin
+            if (k == d)
+              continue;
+            if (x[k] < steps[k].size()) begin
+              x[k]++;
+              break;
+            end
+            x[k] = 0;
+          end
+          if (k == dims)
+            break;
+        end
+      end
+      for (int j = 0; j < dims; j++)
+        x[j] = steps[j].size();
+      last = key(x);
+      return 1;
+    endfunction
+
+    function void outcome(output bit possible, output bit certain);
+      firm_state_t final_states[$];
+      final_states = nodes[last];
+      possible = 0;
+      certain = final_states.size() != 0;
+      foreach (final_states[i])
+        if (final_states[i].tripped)
+          possible = 1;
+        else
+          certain = 0;
+    endfunction
+
+    // with every update applied, keep the final states that agree with what the block showed
+    function bit collapse(bit keep_tripped, bit keep_untripped);
+      firm_state_t all_states[$];
+      firm_state_t final_states[$];
+      all_states = nodes[last];
+      foreach (all_states[i])
+        if (all_states[i].tripped ? keep_tripped : keep_untripped)
+          final_states.push_back(all_states[i]);
+      streams.delete();
+      foreach (steps[d])
+        steps[d].delete();
+      nodes.delete();
+      nodes[0] = final_states;
+      last = 0;
+      can_trip = 0;
+      return final_states.size() != 0;
+    endfunction
+  endclass
+
   class mmp_ref;
 
     // configuration, with the SRAM tables known only where written (one bit per word)
@@ -205,10 +416,13 @@ package mmp_ref_pkg;
     // state
     counter_t class_counter[4][256];
     counter_t group_counter[4][256];
-    counter_t firm_counter[512];
+    firm_orders firm_order[512];
     bit class_tripped[4][256];
     bit group_tripped[4][256];
     bit firm_tripped[512];
+    bit firm_open[512];
+    bit firm_shown[512];
+    bit firm_open_slot[4][256];
     pending_t pending[4][256];
     longint cause_t[4][256][4];
     int cause_n[4][256][4];
@@ -230,6 +444,7 @@ package mmp_ref_pkg;
     int class_trips;
     int group_trips;
     int firm_trips;
+    int open_firm_trips;
     int fenced_parties;
     int unarmed_parties;
     int max_errors_printed;
@@ -243,6 +458,7 @@ package mmp_ref_pkg;
       class_trips = 0;
       group_trips = 0;
       firm_trips = 0;
+      open_firm_trips = 0;
       fenced_parties = 0;
       unarmed_parties = 0;
       max_errors_printed = 20;
@@ -270,6 +486,7 @@ package mmp_ref_pkg;
         class_tripped[s][c] = 0;
         group_tripped[s][c] = 0;
         pending[s][c] = '{default: 0};
+        firm_open_slot[s][c] = 0;
         clear_causes(s, c);
       end
       foreach (class_profile[s, p, k]) begin
@@ -278,10 +495,8 @@ package mmp_ref_pkg;
       end
       foreach (firm_profile[p, k])
         firm_profile[p][k] = 0;
-      foreach (firm_counter[f]) begin
-        firm_counter[f].valid = 0;
-        firm_tripped[f] = 0;
-      end
+      foreach (firm_order[f])
+        firm_fresh(f);
       for (int s = 0; s < 4; s++) begin
         fill_count[s] = 0;
         purge_count[s] = 0;
@@ -296,6 +511,7 @@ package mmp_ref_pkg;
         if (pending[s][c].pend && !pending[s][c].maybe)
           fail($sformatf("shard %0d slot %0d still has a purge pending at the end of BIST", s, c));
         pending[s][c] = '{default: 0};
+        firm_open_slot[s][c] = 0;
         enable[s][c] = 0;
         class_counter[s][c].valid = 0;
         group_counter[s][c].valid = 0;
@@ -304,9 +520,8 @@ package mmp_ref_pkg;
         class_known[s][c] = 0;
         membership_known[s][c] = 0;
       end
-      foreach (firm_counter[f]) begin
-        firm_counter[f].valid = 0;
-        firm_tripped[f] = 0;
+      foreach (firm_order[f]) begin
+        firm_fresh(f);
         firm_bitmap_known[f] = 0;
       end
     endfunction
@@ -343,10 +558,8 @@ package mmp_ref_pkg;
         end
         REG_FIRM_PROFILE:
           firm_profile[d.index][d.field] = data;
-        REG_FIRM_REARM: begin
-          firm_tripped[data[8:0]] = 0;
-          firm_counter[data[8:0]].valid = 0;
-        end
+        REG_FIRM_REARM:
+          firm_fresh(data[8:0]);
         REG_FIRM_BITMAP: begin
           firm_bitmap[d.index][32 * d.field +: 32] = data;
           firm_bitmap_known[d.index][d.field] = 1;
@@ -415,6 +628,32 @@ package mmp_ref_pkg;
           known = 0;
       endcase
       return v;
+    endfunction
+
+    // bits of a read that the model compares, where a firm may or may not have tripped
+    function bit [31:0] read_care(bit [19:0] addr);
+      decode_t d;
+      bit [31:0] care;
+      d = decode(addr);
+      care = '1;
+      if (d.kind == REG_FIRM_TRIPPED)
+        for (int i = 0; i < 32; i++)
+          care[i] = !firm_open[32 * d.index + i];
+      return care;
+    endfunction
+
+    // a firm flag read after a drain settles which outcome the block took
+    function void note_read(bit [19:0] addr, bit [31:0] data);
+      decode_t d;
+      d = decode(addr);
+      if (d.kind != REG_FIRM_TRIPPED)
+        return;
+      for (int i = 0; i < 32; i++) begin
+        int f;
+        f = 32 * d.index + i;
+        if (firm_open[f] && firm_order[f].streams.size() == 0)
+          firm_settle(f, data[i], !data[i]);
+      end
     endfunction
 
     // a read of a state register is exact only while nothing is in flight
@@ -541,6 +780,9 @@ package mmp_ref_pkg;
       end
       pending[s][c].presented = 1;
       pending[s][c].maybe = 0;
+      firm_open_slot[s][c] = 0;
+      if (d[18:17] == 3 && firm_open[d[16:8]])
+        firm_shows_trip(d[16:8]);
     endfunction
 
     function void take_ack(int s, longint t, bit [47:0] d);
@@ -603,7 +845,7 @@ package mmp_ref_pkg;
 
     // With exact set the fence starts with the tripping fill (own class trip, or a trip of the
     // slot's own group). Otherwise it starts somewhere before the purge is first presented.
-    function void raise_purge(int s, int c, int level, longint t, bit exact);
+    function void raise_purge(int s, int c, int level, longint t, bit exact, bit open = 0);
       bit recent;
       if (trace)
         $display("model %0d: shard %0d raise slot %0d level %0d%s", t, s, c, level, pending[s][c].pend ? " (merged)" : "");
@@ -614,7 +856,8 @@ package mmp_ref_pkg;
                  (cause_n[s][c][1] > 0 && cause_t[s][c][1] + 8 > t);
         if (recent && !pending[s][c].presented)
           pending[s][c].levels[level] = 1;
-        pending[s][c].maybe = 0;
+        if (!open)
+          pending[s][c].maybe = 0;
         if (exact)
           pending[s][c].unseen = 0;
         cause_t[s][c][level] = t;
@@ -624,8 +867,10 @@ package mmp_ref_pkg;
       pending[s][c].pend = 1;
       pending[s][c].unseen = !exact;
       pending[s][c].presented = 0;
-      pending[s][c].maybe = 0;
+      pending[s][c].maybe = open;
       pending[s][c].levels = 4'b1 << level;
+      maybe_until[s][c] = -1;
+      firm_open_slot[s][c] = open;
       clear_causes(s, c);
       cause_t[s][c][level] = t;
       cause_n[s][c][level] = 1;
@@ -663,42 +908,124 @@ package mmp_ref_pkg;
       return e.count > lim[1] || e.pct > lim[2] || e.vol > lim[3] || magnitude(e.delta) > lim[4];
     endfunction
 
-    function void firm_update(int f, int profile, bit [31:0] t, longint unsigned qty, longint delta, longint when);
-      counter_t e;
-      bit [23:0] tt;
-      bit [23:0] start;
-      e = firm_counter[f];
-      tt = t[31:8];
-      start = e.start[23:0];
-      if (!e.valid || 24'(tt - start) >= firm_profile[profile][0]) begin
-        e.valid = 1;
-        e.start = tt;
-        e.vol = sat_u(0, qty, 20);
-        e.delta = sat_s(0, delta, 20);
-      end else begin
-        e.vol = sat_u(e.vol, qty, 20);
-        e.delta = sat_s(e.delta, delta, 20);
+    function void firm_fresh(int f);
+      firm_order[f] = new();
+      firm_tripped[f] = 0;
+      firm_open[f] = 0;
+      firm_shown[f] = 0;
+    endfunction
+
+    // purges of a firm trip, open while some order of the firm's updates does not trip it
+    function void firm_purges(int f, longint when, bit open);
+      if (firm_bitmap_known[f] != '1)
+        fail($sformatf("firm %0d tripped with its group bitmap not written since reset or BIST", f));
+      for (int s = 0; s < 4; s++)
+        for (int g = 0; g < 256; g++)
+          if (firm_bitmap[f][g]) begin
+            if (membership_known[s][g] != '1)
+              fail($sformatf("firm %0d tripped and names group %0d, whose membership in shard %0d is not written", f, g, s));
+            for (int c = 0; c < 256; c++)
+              if (membership[s][g][c]) begin
+                if (!class_known[s][c])
+                  fail($sformatf("firm %0d tripped and names shard %0d slot %0d, whose class table entry is not written", f, s, c));
+                if (class_table[s][c][20:12] == f)
+                  raise_purge(s, c, 3, when, 0, open);
+              end
+          end
+    endfunction
+
+    // the open purges of a firm that has now tripped in every order are owed
+    function void firm_owed(int f);
+      firm_tripped[f] = 1;
+      firm_open[f] = 0;
+      firm_trips++;
+      for (int s = 0; s < 4; s++)
+        for (int c = 0; c < 256; c++)
+          if (firm_open_slot[s][c] && class_table[s][c][20:12] == f) begin
+            firm_open_slot[s][c] = 0;
+            if (pending[s][c].pend && pending[s][c].maybe)
+              pending[s][c].maybe = 0;
+          end
+    endfunction
+
+    // a firm purge seen while the trip was open
+    function void firm_shows_trip(int f);
+      if (trace)
+        $display("model: firm %0d shown tripped", f);
+      firm_shown[f] = 1;
+      firm_owed(f);
+    endfunction
+
+    function void firm_settle(int f, bit keep_tripped, bit keep_untripped);
+      bit possible;
+      bit certain;
+      if (!firm_order[f].collapse(keep_tripped, keep_untripped)) begin
+        fail($sformatf("firm %0d %s, which no order of its updates gives", f, keep_tripped ? "tripped" : "did not trip"));
+        firm_fresh(f);
+        return;
       end
-      firm_counter[f] = e;
-      if ((e.vol > firm_profile[profile][1] || magnitude(e.delta) > firm_profile[profile][2]) && !firm_tripped[f]) begin
-        firm_tripped[f] = 1;
-        firm_trips++;
-        if (firm_bitmap_known[f] != '1)
-          fail($sformatf("firm %0d tripped with its group bitmap not written since reset or BIST", f));
+      firm_order[f].outcome(possible, certain);
+      if (certain && firm_open[f])
+        firm_owed(f);
+      firm_tripped[f] = certain;
+      firm_open[f] = possible && !certain;
+      if (!firm_open[f])
         for (int s = 0; s < 4; s++)
-          for (int g = 0; g < 256; g++)
-            if (firm_bitmap[f][g]) begin
-              if (membership_known[s][g] != '1)
-                fail($sformatf("firm %0d tripped and names group %0d, whose membership in shard %0d is not written", f, g, s));
-              for (int c = 0; c < 256; c++)
-                if (membership[s][g][c]) begin
-                  if (!class_known[s][c])
-                    fail($sformatf("firm %0d tripped and names shard %0d slot %0d, whose class table entry is not written", f, s, c));
-                  if (class_table[s][c][20:12] == f)
-                    raise_purge(s, c, 3, when, 0);
-                end
-            end
+          for (int c = 0; c < 256; c++)
+            if (firm_open_slot[s][c] && class_table[s][c][20:12] == f)
+              firm_open_slot[s][c] = 0;
+    endfunction
+
+    // With the block drained every update has been applied. A firm whose purge was shown has
+    // tripped, and one with an open purge of a slot that was never shown has not.
+    function void firm_drained();
+      foreach (firm_order[f]) begin
+        bit unshown;
+        unshown = 0;
+        if (firm_open[f])
+          for (int s = 0; s < 4; s++)
+            for (int c = 0; c < 256; c++)
+              if (firm_open_slot[s][c] && pending[s][c].pend && pending[s][c].maybe && class_table[s][c][20:12] == f)
+                unshown = 1;
+        if (firm_shown[f] && unshown)
+          fail($sformatf("firm %0d purged some of its slots and not others", f));
+        if (firm_order[f].streams.size() != 0 || firm_open[f] || firm_shown[f])
+          firm_settle(f, !unshown, !firm_shown[f]);
+        firm_shown[f] = 0;
       end
+    endfunction
+
+    function void firm_update(int f, int s, int p, bit [31:0] t, int profile, longint unsigned qty,
+                              longint delta, longint when);
+      firm_step_t u;
+      bit possible;
+      bit certain;
+      u.t = t[31:8];
+      u.qty = qty;
+      u.delta = delta;
+      u.window = firm_profile[profile][0];
+      u.vol_limit = firm_profile[profile][1];
+      u.delta_limit = firm_profile[profile][2];
+      if (!firm_order[f].add(2 * s + p, u)) begin
+        fail($sformatf("firm %0d: its outcome rests on more orders of its updates than the model follows", f));
+        firm_fresh(f);
+      end
+      firm_order[f].outcome(possible, certain);
+      if (firm_shown[f])
+        return;
+      if (possible && !firm_tripped[f] && !firm_open[f]) begin
+        firm_purges(f, when, !certain);
+        if (!certain)
+          open_firm_trips++;
+      end
+      if (certain && !firm_tripped[f]) begin
+        if (firm_open[f])
+          firm_owed(f);
+        else
+          firm_trips++;
+      end
+      firm_tripped[f] = certain;
+      firm_open[f] = possible && !certain;
     endfunction
 
     function void process_fill(fill_t f);
@@ -805,7 +1132,7 @@ package mmp_ref_pkg;
         if (unarmed)
           unarmed_parties++;
         expect_r[p] = {unarmed, tripped, 1'b0, 1'b1, 1'b1};
-        firm_update(fi, profile, f.data[31:0], qty, delta, f.t);
+        firm_update(fi, s, p, f.data[31:0], profile, qty, delta, f.t);
       end
 
       seq = 6'(fill_count[s]);

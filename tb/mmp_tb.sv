@@ -52,6 +52,9 @@ module mmp_tb;
   // the core reset reaches the shards through the synchronizer and a distribution register
   localparam int RESET_SETTLE = 4;
 
+  // clk edges from the start bit to bist done on an idle block
+  localparam int BIST_DONE_EDGES = 3224;
+
   string test_name;
   int seed;
   real period_ns;
@@ -215,6 +218,9 @@ module mmp_tb;
   real tck_half_ns;
   real tck_ns;
 
+  // tck can be held low and released at a chosen time, as 1149.1 allows in Run-Test/Idle
+  bit tck_held = 0;
+
   initial begin
     tck = 0;
     wait (tck_running);
@@ -222,6 +228,7 @@ module mmp_tb;
     forever begin
       #(tck_half_ns) tck = 1;
       #(tck_half_ns) tck = 0;
+      wait (!tck_held);
     end
   end
 
@@ -523,6 +530,7 @@ module mmp_tb;
       fail("the block did not settle: a verdict or an owed purge is missing");
     clocks(64);
     model.step(0);
+    model.firm_drained();
     model.clear_maybe();
     for (int s = 0; s < 4; s++)
       purge_mode[s] = save[s];
@@ -601,6 +609,7 @@ module mmp_tb;
     bit [1:0] want;
     bit [1:0] resp;
     bit [31:0] value;
+    bit [31:0] care;
     int resets_at_start;
     want = expected_resp(op.addr, op.write, op.strb, either);
     resets_at_start = core_reset_edges;
@@ -676,10 +685,13 @@ module mmp_tb;
       return;
     // a table word not written since power-up or BIST may read as anything, unknown included
     value = model.read_value(op.addr, known);
+    care = model.read_care(op.addr);
     if (known && $isunknown(s_rdata))
       fail($sformatf("axi read %h: data %h unknown", op.addr, s_rdata));
-    if (known && s_rdata !== value)
-      fail($sformatf("axi read %h: data %h, expected %h", op.addr, s_rdata, value));
+    if (known && ((s_rdata ^ value) & care) != 0)
+      fail($sformatf("axi read %h: data %h, expected %h (mask %h)", op.addr, s_rdata, value, care));
+    if (known)
+      model.note_read(op.addr, s_rdata);
   endtask
 
   initial begin
@@ -782,7 +794,7 @@ module mmp_tb;
           rearm_group(s, c);
       end
     for (int f = 0; f < 512; f++)
-      if (model.firm_tripped[f])
+      if (model.firm_tripped[f] || model.firm_open[f])
         rearm_firm(f);
   endfunction
 
@@ -879,12 +891,52 @@ module mmp_tb;
     return hit;
   endfunction
 
-  task automatic bist_run(bit [83:0] faulty, bit clear_by_reset);
+  // time of a rising clk edge, counted from the first one
+  function automatic longint clk_edge_ps(longint index);
+    return 1000 + index * longint'($rtoi(period_ns * 1000.0 + 0.5));
+  endfunction
+
+  // Hold tck low in Run-Test/Idle, then start it again so that the rising edge of the
+  // tap_step that is steps calls ahead falls half a clk period after rising clk edge index.
+  task automatic tck_place(int steps, longint index);
+    realtime release_ns;
+    tck_held = 1;
+    @(negedge tck);
+    release_ns = (clk_edge_ps(index) + (clk_edge_ps(1) - clk_edge_ps(0)) / 2) / 1000.0 - (2 * steps + 1) * tck_half_ns;
+    if (release_ns < $realtime)
+      fail("tck placed in the past");
+    else
+      #(release_ns - $realtime);
+    tck_held = 0;
+  endtask
+
+  function automatic longint clk_edge_after(realtime at_ns, int spare_tck);
+    longint period_ps;
+    period_ps = clk_edge_ps(1) - clk_edge_ps(0);
+    return (longint'($rtoi((at_ns + spare_tck * 2 * tck_half_ns) * 1000.0)) - 1000) / period_ps + 1;
+  endfunction
+
+  // On an idle block the start bit is loaded half a clk period after edge start_edge, and the
+  // first capture samples done half a period before or after the edge at which it must rise.
+  // The later polls come at any phase.
+  task automatic bist_run(bit [83:0] faulty, bit clear_by_reset, bit timed = 0, bit after = 0);
     bit [799:0] out;
     int polls;
+    longint start_edge;
     tap_ir(4'b1000);
+    if (timed) begin
+      start_edge = clk_edge_after($realtime, 770);
+      tck_place(763, start_edge);
+    end
     tap_dr(758, 800'b1, out);
     bist_active = 1;
+    if (timed) begin
+      tck_place(1, start_edge + BIST_DONE_EDGES - (after ? 0 : 1));
+      tap_shift(0, 766, 800'h1A5, out);
+      if (out[0] !== after)
+        fail($sformatf("bist done %b half a clk period %s edge %0d after the start bit", out[0],
+                       after ? "after" : "before", BIST_DONE_EDGES));
+    end
     clocks(5000);
 
     // each poll shifts a marker through to show the length, and bit 8 lands in start to keep it set
@@ -1138,8 +1190,8 @@ module mmp_tb;
     $display("summary: test %s seed %0d cycles %0d fills %0d/%0d/%0d/%0d verdicts %0d purges %0d",
              test_name, seed, cyc, accepted_total[0], accepted_total[1], accepted_total[2], accepted_total[3],
              model.checked_verdicts, model.checked_purges);
-    $display("summary: trips class %0d group %0d firm %0d, fenced %0d, unarmed %0d, open fences %0d, axi %0d, latency max %0d",
-             model.class_trips, model.group_trips, model.firm_trips, model.fenced_parties, model.unarmed_parties,
+    $display("summary: trips class %0d group %0d firm %0d (open %0d), fenced %0d, unarmed %0d, open fences %0d, axi %0d, latency max %0d",
+             model.class_trips, model.group_trips, model.firm_trips, model.open_firm_trips, model.fenced_parties, model.unarmed_parties,
              model.either_fences, axiq.done, max_latency);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);

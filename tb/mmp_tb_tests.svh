@@ -1219,7 +1219,7 @@
       clocks(1);
     no_purge_expected = 1;
     fork
-      bist_run(faulty, 1);
+      bist_run(faulty, 1, faulty != 0, 1);
       bist_probe();
     join
     stop_traffic();
@@ -1239,7 +1239,7 @@
 
     // a second bist on an idle block, ended through the register
     if (faulty == 0) begin
-      bist_run(0, 0);
+      bist_run(0, 0, 1, 0);
       expect_fresh_after_bist();
     end
   endtask
