@@ -2,6 +2,10 @@ include = ["signoff/mmp_top.limits.toml", "signoff/mmp_top.bumps.toml"]
 design = "designs/mmp_top.json"
 patience = 3
 
+# the shard's whole run; the BIST configuration reads the shard's BIST power run instead
+[vars]
+shard_run = "mmp_shard"
+
 [files]
 synth = "build/mmp_top/synth/mmp_top.v"
 def = "build/mmp_top/final.def"
@@ -27,6 +31,7 @@ sdc = ["constraints/mmp_top/bist.sdc"]
 name = "mmp_shard"
 lef = "build/mmp_shard/views/mmp_shard.lef"
 gds = "build/mmp_shard/views/mmp_shard.gds"
+report = "build/signoff/$shard_run/report.json"
 lib = { slow = "build/mmp_shard/views/mmp_shard_SS.lib", typical = "build/mmp_shard/views/mmp_shard_TT.lib", fast = "build/mmp_shard/views/mmp_shard_FF.lib" }
 
 [[macro]]
