@@ -158,7 +158,7 @@ signoff-shard-bist:
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_shard-bist,shard-bist,$(SIGNOFF_TIMES))
 
 signoff-top-bist: signoff-shard-bist
-	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top-bist.toml -D shard_run=mmp_shard-bist --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_top-bist,top-bist,$(SIGNOFF_TIMES))
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_top-bist,top-bist,$(SIGNOFF_TIMES))
 
 signoff-bumps:
 	$(call RUN_STEP,$(BUMPS_CHECK),bumps,$(SIGNOFF_TIMES))
