@@ -97,6 +97,67 @@ paths. A missing SPEF and an unknown mode must fail too.
 Results
 -------
 
+Run of 2026-12-23 on the layouts of run 605 (top rebuilt from its power grid
+on with the denser grid over the shards, shard unchanged since run 600). It
+took 4 min 29 s for all eight sessions, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - offset, latest
+     - setup, all
+     - hold, all
+     - link setup / hold
+     - firm stream setup / hold
+     - firm purge setup / hold
+     - configuration setup / hold
+     - verdict and purge ports, setup
+   * - func, capture, bist
+     - SS
+     - +25.5
+     - 3.6
+     - 23.1
+     - 3.6 / 23.1
+     - 22.5 / 69.6
+     - 8.3 / 150.5
+     - 30.4 / 199.1
+     - 9.1
+   * - func, capture, bist
+     - FF
+     - +27.1
+     - 96.5
+     - 10.9
+     - 206.6 / 12.0
+     - 389.4 / 28.8
+     - 387.9 / 68.4
+     - 408.2 / 81.8
+     - 249.8
+   * - shift
+     - SS
+     - +25.5
+     - 622.2
+     - 23.1
+     - 9094.6 / 23.1
+     - 9113.5 / 69.6
+     - 9099.3 / 150.5
+     - 9121.4 / 199.1
+     - 9100.1
+   * - shift
+     - FF
+     - +27.1
+     - 742.0
+     - 10.9
+     - 9297.6 / 12.0
+     - 9480.4 / 28.8
+     - 9478.9 / 68.4
+     - 9499.2 / 81.8
+     - 9340.8
+
+Every run passed. The tightest path is a link input at SS (3.6 ps), and the
+latest shard port register is 2.9 ps inside the 30 ps offset at FF.
+
 Run of 2026-12-22 on the layouts of run 603 (top from commit 7f7ee0d,
 shard unchanged since run 600). Each session took about a minute with four
 threads on 510,000 cells (60,861 of the top's own and 112,359 in each
