@@ -42,8 +42,9 @@ Fill link (per shard)
 
 ``fill_valid``, ``fill_ready`` and ``fill_data[127:0]`` carry one fill per
 transfer. ``fill_ready`` is a registered output. It is low while the core is
-in reset, while BIST is requested or running, and while either lane's firm
-update FIFO holds more than its threshold.
+in reset, while BIST is requested or running, while either lane's firm
+update FIFO holds more than eight updates (see `Firm path timing`_), and
+while the input stage holds a second fill behind one that waits at issue.
 
 .. list-table:: ``fill_data``
    :header-rows: 1
@@ -399,6 +400,63 @@ class banks and different group banks. Otherwise the fill's second party is
 issued one cycle after its first, which costs the shard one fill cycle.
 The firm banks take one update per cycle each, and the crossbar serves
 streams that meet on one bank round-robin.
+
+Firm path timing
+----------------
+
+Each lane of a shard has a firm update FIFO of 16 entries, and the update
+presented on ``firm_upd_data`` is one of them. An update that enters an empty
+FIFO is presented from the next cycle whether or not ``firm_upd_ready`` is
+high, and the FIFO can transfer one update at every edge. The top holds a
+buffer of two updates for each stream, numbered 2N + L for lane L of shard N.
+``firm_upd_ready`` is high in every cycle in which that buffer holds fewer than
+two updates, and low in reset and during BIST. Each firm bank takes at most one
+update at an edge, from the older entry of a stream buffer, and never holds one
+back. Where several streams wait for one bank, the bank serves the first of
+them after the stream it served last, counting upward and from stream 7 on to
+stream 0. After reset it starts at stream 0.
+
+Edges are counted from the edge at which the fill is accepted, for a fill that
+waits at no stage. A fill held at issue (behind a split, a group-bank conflict
+or a class-table access by the configuration bus) is later by the cycles it
+waits, and the second party of a split fill enters its FIFO one edge after the
+first.
+
+.. list-table:: firm update of a fill accepted at edge n
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - each counted party's update enters its lane FIFO
+     - n + 4
+   * - transferred to the stream buffer, from an empty FIFO
+     - n + 5 at the earliest
+   * - taken by its firm bank, from an empty buffer
+     - n + 6 at the earliest
+
+``fill_ready`` follows the FIFO occupancy through two registers, as the table
+below gives. A fill can still be accepted at the edge at which ``fill_ready``
+falls. The fills accepted up to that edge add at most five updates to a lane,
+so a lane never holds more than 14.
+
+.. list-table:: ``fill_ready`` against the lane FIFOs
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - either lane FIFO comes to hold nine updates
+     - m
+   * - ``fill_ready`` falls
+     - m + 1
+   * - both lane FIFOs hold eight or fewer again
+     - k
+   * - ``fill_ready`` rises
+     - k + 1
+
+A bank that K streams request without a break serves each of them once in K
+edges. With all eight streams on one bank, each lane drains one update in
+eight cycles, so a shard whose two parties both go to that bank takes one fill
+in eight cycles on average once its FIFOs hold more than eight updates.
 
 Order of requests that meet
 ---------------------------

@@ -269,6 +269,101 @@ module mmp_tb;
         default: purge_ready[s] = ($urandom % 100) < purge_pct[s];
       endcase
 
+  // Cycle model of the firm path, run only while every accepted party is counted and no
+  // fill is held at issue. Updates are pushed 4 edges after acceptance, each stream buffer
+  // holds two, and each firm bank serves the first requesting stream after its last one.
+  localparam int FIRM_FIFO_THRESHOLD = 8;
+  localparam int FIRM_PUSH_EDGES = 4;
+
+  bit firm_timing;
+  longint firm_timing_checked;
+  int lane_count[8];
+  bit lane_above[8];
+  int stream_buffer[8][$];
+  int bank_last[8];
+  int lane_bank[8][$];
+  bit [3:0] ready_next;
+  longint push_edge[8][$];
+  int push_bank[8][$];
+
+  function automatic void firm_timing_start();
+    for (int stream = 0; stream < 8; stream++) begin
+      lane_count[stream] = 0;
+      lane_above[stream] = 0;
+      stream_buffer[stream].delete();
+      push_edge[stream].delete();
+      push_bank[stream].delete();
+      lane_bank[stream].delete();
+      bank_last[stream] = 7;
+    end
+    ready_next = '1;
+    firm_timing_checked = 0;
+    firm_timing = 1;
+  endfunction
+
+  function automatic void firm_timing_step();
+    bit [7:0] grant;
+    bit [7:0] transfer;
+    bit [7:0] push;
+    int bank_of_push[8];
+
+    // fill_ready is registered from the lane flags, which are registered from the counts
+    for (int s = 0; s < 4; s++) begin
+      if (fill_ready[s] !== ready_next[s])
+        fail($sformatf("shard %0d fill_ready %b, the firm path model gives %b (lane counts %0d and %0d)",
+                       s, fill_ready[s], ready_next[s], lane_count[2 * s], lane_count[2 * s + 1]));
+      ready_next[s] = !(lane_above[2 * s] || lane_above[2 * s + 1]);
+    end
+    firm_timing_checked++;
+
+    // round-robin grant per bank on the buffer heads
+    grant = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      int chosen;
+      chosen = -1;
+      for (int i = 1; i <= 8 && chosen < 0; i++) begin
+        int stream;
+        stream = (bank_last[bank] + i) % 8;
+        if (stream_buffer[stream].size() != 0 && stream_buffer[stream][0] == bank)
+          chosen = stream;
+      end
+      if (chosen >= 0) begin
+        grant[chosen] = 1;
+        bank_last[bank] = chosen;
+      end
+    end
+
+    // lane FIFO to stream buffer, and the pushes due at this edge
+    for (int stream = 0; stream < 8; stream++) begin
+      transfer[stream] = lane_count[stream] > 0 && stream_buffer[stream].size() < 2;
+      push[stream] = push_edge[stream].size() != 0 && push_edge[stream][0] == cyc;
+      if (push[stream]) begin
+        void'(push_edge[stream].pop_front());
+        bank_of_push[stream] = push_bank[stream].pop_front();
+      end
+    end
+
+    for (int stream = 0; stream < 8; stream++) begin
+      if (grant[stream])
+        void'(stream_buffer[stream].pop_front());
+      if (transfer[stream])
+        stream_buffer[stream].push_back(lane_bank[stream].pop_front());
+      if (push[stream])
+        lane_bank[stream].push_back(bank_of_push[stream]);
+      lane_count[stream] += int'(push[stream]) - int'(transfer[stream]);
+      lane_above[stream] = lane_count[stream] > FIRM_FIFO_THRESHOLD;
+    end
+
+    // parties accepted now are pushed later, each to its own lane
+    for (int s = 0; s < 4; s++)
+      if (took[s])
+        for (int party = 0; party < 2; party++)
+          if (fill_data[s][48 + 40 * party]) begin
+            push_edge[2 * s + party].push_back(cyc + FIRM_PUSH_EDGES);
+            push_bank[2 * s + party].push_back(int'(model.class_table[s][fill_data[s][49 + 40 * party +: 8]][14:12]));
+          end
+  endfunction
+
   // link monitor and model feed
   accept_tag_t tags[4][$];
   bit [3:0] purge_shown;
@@ -372,6 +467,9 @@ module mmp_tb;
         purge_shown[s] = 0;
       end
     end
+
+    if (firm_timing)
+      firm_timing_step();
 
     if (!core_reset)
       model.step(0);
@@ -1103,6 +1201,7 @@ module mmp_tb;
     axi_ready_delay = 0;
     tck_running = 0;
     bist_active = 0;
+    firm_timing = 0;
     fill_valid = 0;
     took = 0;
     purge_shown = 0;

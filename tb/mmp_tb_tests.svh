@@ -420,6 +420,61 @@
       for (int c = 48; c < 56; c++)
         if (!model.firm_tripped[128 * s + 8 * (c - 48)])
           fail($sformatf("firm %0d of shard %0d slot %0d did not trip on its 100th update", 128 * s + 8 * (c - 48), s, c));
+
+    firm_ready_sweep();
+  endtask
+
+  function automatic bit [127:0] lane_fill(int s, bit party0, bit party1);
+    ts_now[s] += 1;
+    return make_fill(ts_now[s], 10, party0, 8'd60, 100, 3, party1, 8'd61, 100, 3);
+  endfunction
+
+  // Slots 60 and 61 feed firms of bank 0 through open profiles, so every party is counted and
+  // nothing trips, and fill_ready is checked against the firm path model at every edge. Shard 2
+  // fills its lane 1 buffer while shard 0 lane 0 shares the bank, pauses, and then sends back to
+  // back while shards 1 and 3 load four more streams. The pauses and offsets place updates on an
+  // empty lane FIFO behind a full stream buffer at each phase of the bank's grants.
+  task automatic firm_ready_sweep();
+    set_firm_profile(6, '1, '1, '1);
+    for (int s = 0; s < 4; s++) begin
+      open_profile(s, 6);
+      set_class(s, 60, 6, 6, 64 + 16 * s);
+      set_class(s, 61, 6, 7, 72 + 16 * s);
+      enable_slot(s, 60);
+      enable_slot(s, 61);
+    end
+    no_purge_expected = 1;
+
+    // a last grant to stream 7 leaves bank 0 starting from stream 0
+    push_fill(3, lane_fill(3, 0, 1));
+    settle();
+    firm_timing_start();
+
+    for (int pause = 1; pause <= 3; pause++)
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int i = 0; i < 4; i++)
+          push_fill(2, lane_fill(2, 0, 1));
+        push_fill(2, lane_fill(2, 0, 1), pause);
+        for (int i = 0; i < 60; i++)
+          push_fill(2, lane_fill(2, 0, 1));
+        push_fill(0, lane_fill(0, 1, 0), offset);
+        for (int i = 1; i < pause; i++)
+          push_fill(0, lane_fill(0, 1, 0));
+        for (int s = 1; s < 4; s += 2) begin
+          push_fill(s, lane_fill(s, 1, 1), 30);
+          for (int i = 0; i < 40; i++)
+            push_fill(s, lane_fill(s, 1, 1));
+        end
+        settle();
+        for (int stream = 0; stream < 8; stream++)
+          if (lane_count[stream] != 0 || stream_buffer[stream].size() != 0)
+            fail($sformatf("firm path model: stream %0d not drained after the burst", stream));
+      end
+    firm_timing = 0;
+    no_purge_expected = 0;
+    $display("firm path model: fill_ready checked on %0d edges", firm_timing_checked);
+    if (firm_timing_checked < 1000)
+      fail("firm path model ran on too few edges");
   endtask
 
   // trips
