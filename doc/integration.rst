@@ -1,0 +1,424 @@
+Integration
+===========
+
+``mmp_top`` is delivered to the chip as one hard block of 475.632 x 416.880 um. It holds the four
+instances of the hardened shard ``mmp_shard`` (``u_shard0`` to ``u_shard3``), the spine with the
+firm level, the AXI4-Lite slave, the TAP and the top BIST controller. The chip gives the block its
+clocks, resets, supply bumps, the fill links of the four matching-engine shards, an AXI4-Lite
+master on ``aclk`` and a tester connection for the TAP and scan ports, and it places its thermal
+and voltage monitor in the block's keep-out. It gets back the verdicts and purges of each shard's
+links, the AXI responses, TDO and the scan outputs. Figures below are read from the routed shard of
+run 600 and the routed top of run 603. The top was rebuilt from its power grid on in run 605;
+its supply, IR and sign-off figures are of that layout (runs 605 and 606), and its pins, clock
+and scan figures are those of run 603. The rebuild kept the floorplan and pins, and its
+placement and tree were made again from the same scripts.
+
+Views
+-----
+
+``make handoff`` builds both levels to GDS (it depends on ``make top``) and copies the views into
+``build/handoff/mmp_shard`` and ``build/handoff/mmp_top``. ``make signoff`` makes them from a
+clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``mmp_shard``
+     - ``mmp_top``
+     - how it is made
+   * - GDS
+     - ``mmp_shard.gds``
+     - ``mmp_top.gds``
+     - KLayout merges the routed DEF with the kit's cell GDS. The SRAMs have no layout and stay
+       empty cells. The top's GDS takes the shard's.
+   * - LEF
+     - ``mmp_shard.lef``, 201.96 x 201.96 um
+     - ``mmp_top.lef``, 475.632 x 416.880 um
+     - abstract of the routed level with its occupied layers as blockages, written in the SS
+       session of the views. The top's supply pins are its M9 straps.
+   * - Liberty
+     - ``mmp_shard_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``mmp_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed level, one session a corner, on its extracted wires with the
+       clock propagated and the constraints of ``views.sdc``, which set no driving cell, so the
+       clock pin carries the tree's insertion delay. Every port arc of the top's views is compared
+       with the routed top at the same corner (``scripts/compare_views.tcl``, 5 ps or 2%).
+   * - netlist
+     - ``mmp_shard.v``
+     - ``mmp_top.v``
+     - written at the final stage without fill and tap cells
+   * - SPEF
+     - ``mmp_shard_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``mmp_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted from the routed layout in each corner's session. The kit has one set of
+       extraction rules, so the three files of a level carry the same parasitics.
+   * - SDC
+     - ``sdc/``
+     - ``sdc/``
+     - the constraints of every mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``bist.sdc``) with the files of the clocks and interfaces that they read
+       (:doc:`constraints`)
+
+The port budgets of the mode files are set with the sign-off command's ``at_mean_arrival``, so
+they need that command's SDC procedures. ``views.sdc`` of each level needs none.
+
+The chain map (every cell of the 16 chains in shift order, with clock, place and hop, the lockup
+latches and the cells off the chains) is written by ``make handoff`` to ``build/handoff/chains``
+(:doc:`scan`). The BIST result tables of the final netlists go to ``build/handoff/bist``
+(:doc:`tap`).
+
+Pins
+----
+
+Every signal pin lies on the die edge. Link pins are on M4, level with the shard pins that they
+drive or are driven by, so each link is a straight 4.32 um wire into the shard. The other ports are
+on M5 on the south edge, between the two shard columns. The shards have no pins on their north or
+south edges, and the top has none on its north edge. Positions are in the top's frame (run 603).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - count
+     - position (um)
+   * - west
+     - M4
+     - ``s1_purge_*``, ``s1_verdict_*``, ``s1_fill_*``
+     - 50, 17, 130
+     - y 111.18 to 115.88, 119.72 to 121.26, 149.68 to 162.06
+   * - west
+     - M4
+     - ``s0_purge_*``, ``s0_verdict_*``, ``s0_fill_*``
+     - 50, 17, 130
+     - y 317.48 to 322.19, 326.03 to 327.56, 355.98 to 368.36
+   * - east
+     - M4
+     - ``s3_*`` and ``s2_*`` links
+     - 394
+     - as ``s1_*`` and ``s0_*``, mirrored
+   * - south
+     - M5
+     - AXI4-Lite (128), ``aclk``, ``aresetn``, ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``tdo_en``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 170
+     - x 207.37 to 268.33, ``clk`` at 237.80 on the spine's centre line
+   * - north
+     -
+     - none
+     - 0
+     -
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh, over the whole die.
+
+Keep-out
+--------
+
+The keep-out for the chip's thermal and voltage monitor is 40 x 30 um, centred on the north edge
+over the spine, at x 217.816 to 257.816 um and y 386.880 to 416.880 um. It holds no cell, no pin and
+no signal wire of the block. The layout has a placement blockage and routing blockages on M1 to M7
+there, and the rows are cut so that no tap or filler lands inside. The M8 and M9 supply straps
+cross it. The final checks found it empty on the routed top (run 603).
+
+Supply
+------
+
+The block has one supply domain, VDD and VSS, at 0.7 V nominal (0.63 V at SS). Power comes from
+bumps on M9 at a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um in the top's frame, so the rails interleave. A pad is taken as 20 um, and
+only bumps whose pad lies on the die are used: 72 for VDD and 72 for VSS. The block's supply pins
+are its M9 straps, 2 um wide at 6.25 um for each rail, and the sign-off analysis feeds the grid at
+three points on each M9 strap of the bump's rail under its pad (``signoff/mmp_top.bumps.toml``,
+compared with the grid by ``make bumps``), so the chip's bumps must sit there. The grid is
+described in :doc:`floorplan`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT
+     - fill workload
+     - BIST
+     - run
+   * - one shard
+     - 136.9 mW
+     - 133.8 mW
+     - 604, 603
+   * - block, four shards and the top
+     - 642.8 mW
+     - 625.9 mW
+     - 605, 606
+   * - mean current per VDD bump at 0.7 V
+     - 12.8 mA
+     - 12.4 mA
+     - over 72 bumps
+
+These are estimates. Most of the power is the SRAMs' stated power (112.2 mW of a shard's 136.9 mW),
+and the SRAMs have typical views only.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% of the supply per rail, in all, at 1.2 times the power of the full-rate
+fill workload and of all-macro BIST. Static drop scales with current and the drops of the two
+levels add, so the limits hold each level at 1.0 times the power: 0.5% in the shard and 2.0% at the
+top, 2.5% in sum, which is 3.0% at 1.2 times. The top's analysis counts each shard's current,
+fed in at the middle of each of the shard's M6 pin straps, and so gives the drop from the bumps to
+the shard's pins. The shard's own analysis, fed at those pins, gives the rest. The analysis starts
+from ideal bumps, so any drop ahead of the bumps is outside these figures, and what the block
+leaves of the 3% is the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - fill workload, VDD / VSS
+     - BIST, VDD / VSS
+     - run
+   * - shard, fed at its M6 pins
+     - 0.5%
+     - 0.24% / 0.25%
+     - 0.23% / 0.25%
+     - 604, 603
+   * - top, with the four shards' current
+     - 2.0%
+     - 1.53% / 1.47%
+     - 1.49% / 1.44%
+     - 605, 606
+   * - sum
+     - 2.5%
+     - 1.77% / 1.72%
+     - 1.72% / 1.69%
+     -
+   * - sum at 1.2 times the power
+     - 3.0%
+     - 2.12% / 2.07%
+     - 2.06% / 2.03%
+     -
+   * - left to the chip at 1.2 times, worse rail
+     -
+     - 0.88 points
+     - 0.94 points
+     -
+
+Clocks
+------
+
+The chip gives ``clk`` (909 ps, 10 ns in scan shift), ``aclk`` (``clk`` divided by two, rising edges
+aligned with ``clk`` at the block's ports, 10 ns in shift) and ``tck`` (20 ns, asynchronous). Every
+port budget counts from the mean clock arrival at the block's registers. A chip register that
+meets a budget of this block must therefore be clocked at that mean, which is the insertion delay
+below after the edge at the block's port.
+
+.. list-table:: insertion delay on the routed top, extracted wires (run 603)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS, range and mean (ps)
+     - FF, range and mean (ps)
+   * - ``clk``, spine registers
+     - 8,696
+     - 489.2 to 542.7, mean 507.0
+     - 292.0 to 343.8, mean 308.9
+   * - ``clk``, port registers of the four shards
+     -
+     - 496.3 to 502.1
+     - 310.4 to 322.1
+   * - ``aclk``
+     - 177
+     - 502.9 to 511.4, mean 505.3
+     - 300.4 to 310.5, mean 303.6
+   * - ``tck``
+     - 774
+     - 240.0 to 247.4, mean 243.2
+     - 139.2 to 157.4, mean 143.4
+
+Arrivals are taken midway between the early and late arrival with the 5% derates. The shards'
+port registers are the shard pin's arrival plus the insertion delay of the shard's view (238.6 ps
+at SS, 152.8 ps at FF). The flat timing of the routed levels, with each shard as its own netlist and
+parasitics, puts them -9.8 to +25.4 ps from the spine's mean at SS and -4.3 to +25.6 ps at FF
+against a limit of 30 ps (:doc:`flat_timing`).
+
+The ``aclk`` tree is brought to the ``clk`` mean, so the two clocks must reach the block's ports
+with their rising edges aligned. Paths between them are timed as synchronous.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - path in the block
+   * - ``rst_n``
+     - ``clk``
+     - asserted asynchronously into a two-stage synchronizer, then one distribution register to
+       the top's logic and to each shard's ``rst_n``. Every flop behind it resets synchronously.
+       The raw ``rst_n`` also clears ``test_mode``, the BIST start bit and ``tdo_en`` in the TAP
+       asynchronously.
+   * - ``aresetn``
+     - ``aclk``
+     - asserted asynchronously into its own two-stage synchronizer and distribution register
+   * - Test-Logic-Reset
+     - ``tck``
+     - TMS high for five ``tck`` edges. There is no TRST.
+
+The flops reset synchronously, so ``clk`` and ``aclk`` must run while their resets are low. An
+asserted ``rst_n`` reaches every flop at the second rising ``clk`` edge, one for the distribution
+register and one for the flop. The release passes the two synchronizer stages and the distribution
+register, so the logic leaves reset three edges after the first edge that samples ``rst_n`` high.
+
+Each reset can be applied alone and in either order. What each one does, and what the other
+domains see meanwhile, is in :doc:`interface`. The testbench asserts both resets together,
+releases ``aresetn`` first and ``rst_n`` six ``clk`` cycles later, then resets the TAP by TMS.
+The block is functional after ``rst_n`` even with ``tck`` stopped, because ``rst_n`` clears
+``test_mode``.
+
+Port budgets
+------------
+
+Budgets are input and output delays from the mean clock arrival. Minimum delays are 0. Every input
+is driven by ``BUFx2_ASAP7_75t_R``. These are the figures of the top's constraints and its sign-off
+configuration, which repeats them for the modes that the specification leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func, capture, bist
+     - shift
+     - load
+   * - shard links
+     - ``s*_fill_*``, ``s*_verdict_*``, ``s*_purge_*``
+     - ``clk``
+     - 410 ps
+     - 410 ps
+     - 5 fF
+   * - AXI4-Lite
+     - ``axi_*``
+     - ``aclk``
+     - 1,000 ps
+     - 1,000 ps
+     - 10 fF
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 8 ns
+     - 8 ns
+     - 10 fF
+   * - scan data in
+     - ``scan_in[15:0]``
+     - ``clk``
+     - 360 ps
+     - 4 ns
+     - 10 fF
+   * - scan data out
+     - ``scan_out[15:0]``
+     - ``clk``
+     - 100 ps
+     - 4 ns
+     - 10 fF
+   * - scan enable
+     - ``scan_en``
+     - ``clk``
+     - 100 ps
+     - 4 ns
+     - 10 fF
+   * - clocks, resets
+     - ``clk``, ``aclk``, ``tck``, ``rst_n``, ``aresetn``
+     -
+     - 0
+     - 0
+     - 5 fF
+
+``rst_n`` and ``aresetn`` are bounded to one ``clk`` period (909 ps) from the port, without a hold
+check, because their assertion is asynchronous and their release synchronized. ``scan_en`` changes
+only between shift and capture, with idle tester cycles around the change, and its short budget
+outside shift leaves the block's enable tree about 350 ps to reach the shards.
+
+The shard's own budgets (fill, verdict and purge 485 ps, spine interfaces and ``rst_n`` 280 ps,
+scan 4 ns in shift and 280 ps otherwise) are derived from these in :doc:`constraints`. They
+matter only to a user of the shard's views.
+
+Test
+----
+
+Test runs through the TAP and the scan ports. The TAP's instructions and register layouts are given
+in :doc:`tap`.
+
+Scan
+~~~~
+
+#. Reset the TAP by TMS, load the SCAN instruction and shift a 1 into ``test_mode``. The tester
+   then holds ``rst_n`` and ``aresetn`` high, because ``rst_n`` low clears ``test_mode``. In test
+   mode the core resets come from the distribution registers, which are scan flops, so the
+   patterns control them.
+#. Shift with ``scan_en`` at 1 and ``clk`` and ``aclk`` at 10 ns (100 MHz). Each of the 16 chains
+   is 5,065 or 5,066 flops long (run 603), so a load takes 5,066 cycles. The scan flop has ``QN``
+   only, so a chain of odd length delivers its input inverted.
+#. Capture with ``scan_en`` at 0, ``clk`` at 909 ps and ``aclk`` at 1,818 ps, with idle cycles
+   before and after the change of ``scan_en``.
+
+Chain K runs from ``scan_in[K]`` through a top segment and the segment ``K mod 4`` of shard K/4 to
+``scan_out[K]``. Each ``scan_out`` is driven by a lockup latch that is open while ``clk`` is low.
+The shift simulation of the final netlists changes ``scan_in`` and samples ``scan_out`` 2 ns after
+the falling edge of ``clk``, and it passed through all 16 chains (run 603). The flops on ``tck``
+and the reset synchronizers' stages are on no chain (:doc:`scan`).
+
+BIST
+~~~~
+
+BIST runs in the functional clocks with ``test_mode`` and ``scan_en`` at 0.
+
+#. Load the BIST instruction and shift the register with a 1 in the start bit. Update-DR sets the
+   start bit, and its rising edge starts BIST. The block stops taking fills and configuration
+   accesses, drains, and then runs March C- on all 84 SRAMs at once.
+#. Poll by shifting the BIST register again, with a 1 shifted into the start bit, so that it stays
+   set. ``done`` is the first bit out. The testbench waits 5,000 ``clk`` cycles before its first
+   poll and polls every 2,000.
+#. When ``done`` is 1, the same shift gives ``fail`` and each macro's pass or fail and first
+   failing address.
+#. Clear the start bit (shift a 0 into it, or reset the TAP). The block then takes fills again.
+   The class tables, membership tables and firm group bitmaps hold the March C- background and
+   must be written again, and every slot is disabled.
+
+BIST passes in the gate-level simulation of both levels' synthesized and final netlists, with the
+per-macro results read through the TAP and a seeded macro fault found (runs 602 and 603). The
+sign-off's BIST power configurations run this workload with ``tck`` at 20 ns.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - last whole sign-off
+     - verdict
+   * - ``mmp_shard``
+     - run 604, on the layout of run 600
+     - SIGNOFF PASS, 29 checks passed
+   * - ``mmp_top``
+     - run 606, on the layout of run 605, with the shard's GDS and its
+       ``levels`` check judged
+     - SIGNOFF PASS, 29 checks passed
+
+Both passes were made on layouts built in the working tree. A ``make signoff``
+from a clean checkout has not been run, and the release runs are in run 608.
+
+Other items stay open or rest on estimates:
+
+- The DRC deck ran on 404 of the top's 2,016 windows (run 606) and on three draws of 89 of the
+  shard's 441 windows (run 604 and runs with ``--seed 2`` and ``--seed 3``), so the rest of each die was not
+  checked by it.
+- The shard passes DRC with 78,407 markers in the 12 rules that stock blocks break too (run 604).
+- Top setup slack is +1.2 ps at SS (run 606), the smallest margin of the design.
+- The SRAMs have typical views only, so slack on paths into and out of them, and their power,
+  are estimates.
+- The flat timing did not compare the shards' internal hold with the shard's own sign-off.
