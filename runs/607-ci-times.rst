@@ -1,5 +1,5 @@
 607 CI on a clean clone, with the checks of each level started as it is built
-============================================================================
+=============================================================================
 
 ``make ci`` now starts the function checks beside the flow and each check of
 a laid-out level as soon as that level is built, and writes each step's
