@@ -2,7 +2,8 @@ include = ["signoff/mmp_top.limits.toml", "signoff/mmp_top.bumps.toml"]
 design = "designs/mmp_top.json"
 patience = 3
 
-# the shard's whole run; the BIST configuration reads the shard's BIST power run instead
+# the shard's whole run, whose report the levels check reads (macro mmp_shard below); the BIST
+# configuration gives the shard's BIST power as a figure instead
 [vars]
 shard_run = "mmp_shard"
 
