@@ -16,6 +16,9 @@ module tb_tap;
   logic [1023:0] dr_out;
   logic [1023:0] dr_in;
   logic [757:0] expected;
+  logic         tdo_bit;
+  logic         unused;
+  int           enable_errors_before;
 
   mmp_tap u_tap (
     .tck            (tck),
@@ -50,6 +53,7 @@ module tb_tap;
     check(test_mode === 1'b0 && bist_start_bit === 1'b0, "test controls after rst_n with tck stopped");
     if (four_state)
       $display("four-state: test_mode=%b bist_start_bit=%b tdo_en=%b before any tck", test_mode, bist_start_bit, tdo_en);
+    check(tdo_en === 1'b0, "tdo_en after rst_n with tck stopped");
 
     jtag_reset();
     enable_errors = 0;
@@ -75,6 +79,20 @@ module tb_tap;
     jtag_dr(17, dr_in, dr_out);
     check(dr_out[0] == 1'b0 && dr_out[16:1] == dr_in[15:0], "bypass unused code");
 
+    // bypass for every code without a register of its own
+    for (int code = 0; code < 16; code++) begin
+      if (code == 4'b0001 || code == 4'b1000 || code == 4'b1001)
+        continue;
+      foreach (dr_in[i])
+        dr_in[i] = 1'((i * 5 + code) % 7 < 3);
+      dr_in[16] = 1'b1;
+      jtag_ir(4'(code), ir_out);
+      for (int scan = 0; scan < 2; scan++) begin
+        jtag_dr(17, dr_in, dr_out);
+        check(dr_out[0] === 1'b0 && dr_out[16:1] === dr_in[15:0], $sformatf("bypass %b scan %0d", 4'(code), scan));
+      end
+    end
+
     // scan register
     jtag_ir(4'b1001, ir_out);
     jtag_dr(1, 1024'd1, dr_out);
@@ -93,6 +111,24 @@ module tb_tap;
     check(test_mode == 1'b0, "rst_n clears test_mode at once");
     #3;
     rst_n = 1'b1;
+
+    // pause and exit2 in both paths
+    enable_errors_before = enable_errors;
+    jtag_scan_paused(1'b1, 8, 3, 4, 1024'b1111_0110, dr_out);
+    check(dr_out[7:0] === 8'b0110_0001, "ir capture and shift through pause-ir");
+    foreach (dr_in[i])
+      dr_in[i] = 1'((i * 11 + 4) % 6 < 2);
+    jtag_scan_paused(1'b0, 40, 7, 5, dr_in, dr_out);
+    check(dr_out[0] === 1'b0 && dr_out[39:1] === dr_in[38:0], "bypass through pause-dr");
+    jtag_scan_paused(1'b1, 4, 1, 2, 1024'b0001, dr_out);
+    check(dr_out[3:0] === 4'b0001, "ir loaded through exit2-ir");
+    jtag_scan_paused(1'b0, 64, 5, 3, dr_in, dr_out);
+    check(dr_out[31:0] === 32'h1D4D_0001 && dr_out[63:32] === dr_in[31:0], "idcode through pause-dr");
+    jtag_ir(4'b1001, ir_out);
+    jtag_scan_paused(1'b0, 1, 1, 6, 1024'd1, dr_out);
+    check(dr_out[0] === 1'b0 && test_mode === 1'b1, "scan update from exit2-dr");
+    jtag_reset();
+    check(enable_errors == enable_errors_before, "tdo_en low in pause and exit states");
 
     // bist register, with a responder standing in for the clk domain
     foreach (bist_results[i])
@@ -123,6 +159,47 @@ module tb_tap;
     check(bist_start_bit == 1'b0, "rst_n clears the start bit at once");
     #3;
     rst_n = 1'b1;
+
+    // paused bist scan, start bit loaded from exit2-dr
+    enable_errors_before = enable_errors;
+    jtag_ir(4'b1000, ir_out);
+    jtag_scan_paused(1'b0, 758, 100, 3, 1024'd1, dr_out);
+    check(dr_out[757:0] === expected, "bist register through pause-dr");
+    check(bist_start_bit === 1'b1, "start bit set from exit2-dr");
+    check(enable_errors == enable_errors_before, "tdo_en low in pause-dr during bist");
+
+    // rst_n in the middle of a bist shift with tck stopped
+    foreach (dr_in[i])
+      dr_in[i] = 1'(i % 4 == 0);
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    for (int i = 0; i < 300; i++) begin
+      jtag_clock(1'b0, dr_in[i], tdo_bit, 1'b1);
+      dr_out[i] = tdo_bit;
+    end
+    check(tdo_en === 1'b1 && bist_start_bit === 1'b1, "tdo_en and start bit before rst_n in shift-dr");
+    #3;
+    rst_n = 1'b0;
+    #1;
+    check(tdo_en === 1'b0 && bist_start_bit === 1'b0, "rst_n clears tdo_en and the start bit with tck stopped");
+    #12;
+    rst_n = 1'b1;
+    #20;
+    check(tdo_en === 1'b0 && bist_start_bit === 1'b0, "tdo_en and start bit stay clear until tck runs");
+
+    // tdo_en returns at the first falling edge and the shift carries on
+    jtag_clock(1'b0, dr_in[300], tdo_bit, 1'b0);
+    dr_out[300] = tdo_bit;
+    for (int i = 301; i < 758; i++) begin
+      jtag_clock(i == 757, dr_in[i], tdo_bit, 1'b1);
+      dr_out[i] = tdo_bit;
+    end
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    check(dr_out[757:0] === expected, "bist shift resumes after rst_n");
+    check(bist_start_bit === 1'b1, "start bit set by the update after rst_n");
+    jtag_reset();
 
     check(enable_errors == 0, "tdo_en high exactly in shift states");
 
