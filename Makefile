@@ -157,7 +157,8 @@ signoff-top: signoff-shard
 signoff-shard-bist:
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_shard-bist,shard-bist,$(SIGNOFF_TIMES))
 
-signoff-top-bist: signoff-shard-bist
+# the top's BIST configuration reads the shard's whole report through the top's [[macro]]
+signoff-top-bist: signoff-shard-bist signoff-shard
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_top-bist,top-bist,$(SIGNOFF_TIMES))
 
 signoff-bumps:
