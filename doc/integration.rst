@@ -143,12 +143,12 @@ described in :doc:`floorplan`.
      - run
    * - one shard
      - 136.9 mW
-     - 133.8 mW
-     - 604, 603
+     - 133.7 mW
+     - 610
    * - block, four shards and the top
      - 642.8 mW
-     - 625.9 mW
-     - 605, 606
+     - 625.5 mW
+     - 610
    * - mean current per VDD bump at 0.7 V
      - 12.8 mA
      - 12.4 mA
@@ -402,15 +402,15 @@ Sign-off status
      - last whole sign-off
      - verdict
    * - ``mmp_shard``
-     - run 604, on the layout of run 600
+     - run 610, ``make signoff`` from a clean checkout
      - SIGNOFF PASS, 29 checks passed
    * - ``mmp_top``
-     - run 606, on the layout of run 605, with the shard's GDS and its
-       ``levels`` check judged
-     - SIGNOFF PASS, 29 checks passed
+     - run 610, with the shard's GDS and its ``levels`` check judged on the
+       shard's pass of the same run
+     - SIGNOFF PASS, 30 checks passed
 
-Both passes were made on layouts built in the working tree. A ``make signoff``
-from a clean checkout has not been run, and the release runs are in run 608.
+Run 610 rebuilt both levels from the RTL and gave the same layouts as runs
+600 and 605, on which the release runs of run 608 passed.
 
 Other items stay open or rest on estimates:
 

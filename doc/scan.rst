@@ -298,8 +298,8 @@ tree, hold repair and routed repair add cells to that fixed core afterwards.
 bad case that has a wire across the keep-out and a via up to M8), the shift bench on the final
 shard netlist, and the cell and clock reports with limits below their figures.
 
-The checks were run on 2026-12-22 on the layouts built from commit ``1c46e70``, and every part
-passed.
+The checks ran in the clean rebuild of run 610 (commit ``4651d66``), whose layouts are
+identical to those signed off in runs 604 and 606, and every part passed.
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +315,10 @@ passed.
      - 1%
    * - lockup latches
      - 33 (16 into the shards, 16 ahead of the shards' ``scan_out``, one at the change from
-       ``aclk`` to ``clk`` in chain 6)
+       ``aclk`` to ``clk`` in chain 7)
      -
    * - longest top hop
-     - 158.49 um, in the ``aclk`` run of chain 6
+     - 183.44 um, in the ``aclk`` run of chain 7
      - none
    * - cells off the chains
      - 776 on ``tck`` and the 4 reset synchronizer stages
@@ -340,13 +340,13 @@ passed.
      - none above M6 in the shard and M7 in the top
      -
    * - SLVT share
-     - 12.88% in the shard, 15.01% in the top
+     - 12.88% in the shard, 15.48% in the top
      - 28%
    * - hold buffers
-     - 6,964 in the shard (2.58% of cell area), 1,854 in the top (1.46%)
+     - 6,964 in the shard (2.58% of cell area), 2,425 in the top (1.81%)
      - under 7%
    * - shard port registers from the spine registers' mean
-     - -17.2 to -12.2 ps at SS, +0.2 to +11.1 ps at FF
+     - -9.1 to -4.8 ps at SS, +2.5 to +14.7 ps at FF
      - 30 ps
 
 The shift simulation has no delays, so it shows the chains' connections and not their timing.
