@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Chain map of a stitched DEF (a shard alone, or the top with the shard's DEF), with its checks."""
 import argparse
-import os
+import hashlib
 import re
 import sys
-import time
 
 MAX_HOP_UM = 30.0
 BALANCE_PCT = 1.0
@@ -534,7 +533,8 @@ def to_top(top, shard, instance, x, y):
 
 
 def stamp(path):
-    return f"{path} ({time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))})"
+    with open(path, "rb") as layout:
+        return f"{path} (MD5 {hashlib.md5(layout.read()).hexdigest()})"
 
 
 def write_export(args, rows, off, top, shard):
