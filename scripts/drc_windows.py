@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Which 10 um windows of the die each DRC draw checked, and their union per level."""
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+SMALL_UM = 1.5
+
+
+class Unread(Exception):
+    pass
+
+
+def die_of(report):
+    """The die's size in um, from the DIEAREA of the DEF that the run read."""
+    paths = [path for path in report["inputs"] if path.endswith(".def")]
+    if len(paths) != 1 or not os.path.exists(paths[0]):
+        raise Unread(f"the run's DEF is not at hand: {paths}")
+    path = paths[0]
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                x0, y0, x1, y1 = (int(value) / units for value in found.groups())
+                return x1 - x0, y1 - y0
+    raise Unread(f"{path}: no DIEAREA")
+
+
+def checked(folder, width, height):
+    """(column, line) of each window{N}.gds: the median centre of its small shapes, since a cut keeps whole shapes."""
+    columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    step_x, step_y = width / columns, height / lines
+    found = []
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")), key=lambda p: int(re.findall(r"(\d+)\.gds$", p)[0]))
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        xs, ys = [], []
+        for index in layout.layer_indexes():
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans())
+                if box.width() * layout.dbu < SMALL_UM and box.height() * layout.dbu < SMALL_UM:
+                    xs.append(box.center().x * layout.dbu)
+                    ys.append(box.center().y * layout.dbu)
+                shapes.next()
+        if not xs:
+            raise Unread(f"{path}: no shapes")
+        found.append((min(columns - 1, int(statistics.median(xs) / step_x)), min(lines - 1, int(statistics.median(ys) / step_y))))
+    return found, columns * lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of one level, each holding drc/ and report.json")
+    parser.add_argument("--out", help="table of windows per run")
+    args = parser.parse_args()
+    union, total, rows, layouts = set(), None, [], []
+    try:
+        for folder in args.runs:
+            with open(os.path.join(folder, "report.json")) as text:
+                report = json.load(text)
+            drc = report["checks"].get("drc")
+            if not drc:
+                raise Unread(f"{folder}: no drc check in the report")
+            notes = " ".join(drc.get("notes", []))
+            stated = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+            if not stated:
+                raise Unread(f"{folder}: the report does not say how many windows the deck ran on")
+            windows, count = checked(folder, *die_of(report))
+            if len(windows) != int(stated.group(1)) or count != int(stated.group(2)) or len(set(windows)) != len(windows):
+                raise Unread(f"{folder}: {len(set(windows))} distinct windows of {count} read, the report says {stated.group(1)} of {stated.group(2)}")
+            layout = sorted(digest[:12] for path, digest in report["inputs"].items() if path.endswith((".def", ".gds")))
+            if layouts and layout != layouts[0]:
+                raise Unread(f"{folder}: another layout than the first run's ({layout} against {layouts[0]})")
+            layouts.append(layout)
+            if total not in (None, count):
+                raise Unread(f"{folder}: a die of {count} windows, the others have {total}")
+            total = count
+            new = set(windows) - union
+            union |= set(windows)
+            rows.append(f"{folder}\t{drc['status']}\t{len(windows)}\t{len(new)}\t{len(union)}")
+    except (Unread, OSError, KeyError, ValueError) as error:
+        print(f"drc windows: {error}", file=sys.stderr)
+        return 1
+    table = "run\tverdict\twindows\tnew\tunion\n" + "\n".join(rows) + "\n"
+    if args.out:
+        with open(args.out, "w") as out:
+            out.write(table)
+    print(table, end="")
+    print(f"layout {' '.join(layouts[0])}: union {len(union)} of {total} windows")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
