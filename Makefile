@@ -134,6 +134,8 @@ ci-fourstate: ci-top
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_TIMES := $(SIGNOFF_RUNS)/steps.txt
 SIGNOFF_THREADS := 8
+# --release applies the release bars to both whole runs (make signoff SIGNOFF_FLAGS=--release)
+SIGNOFF_FLAGS ?=
 POWER_CHECKS := power,ir
 SIGNOFF_STEPS := signoff-shard signoff-top signoff-shard-bist signoff-top-bist signoff-bumps \
                  signoff-equivalence signoff-fourstate signoff-final-checks signoff-flat-timing
@@ -149,10 +151,10 @@ signoff-checks:
 	@$(MAKE) -k -j 9 $(SIGNOFF_STEPS); status=$$?; sort -k4 $(SIGNOFF_TIMES); exit $$status
 
 signoff-shard:
-	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_shard,shard,$(SIGNOFF_TIMES))
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_shard,shard,$(SIGNOFF_TIMES))
 
 signoff-top: signoff-shard
-	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_top,top,$(SIGNOFF_TIMES))
+	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_top,top,$(SIGNOFF_TIMES))
 
 signoff-shard-bist:
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_shard-bist,shard-bist,$(SIGNOFF_TIMES))
