@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
 """Which 10 um windows of the die each DRC draw checked, and their union per level."""
 import argparse
+import collections
 import glob
 import json
 import math
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
 SMALL_UM = 1.5
+# A cut keeps every shape within 0.6 um of its window, and one tap cell from anywhere. The window is
+# the only one whose reach holds nearly all the small shapes. A window that is empty inside (over a
+# macro drawn as pins only) may be told from its neighbour by one band alone, and is then unplaced.
+REACH_UM = 0.6 + SMALL_UM / 2
+SURE_SHARE = 0.95
 
 
 class Unread(Exception):
@@ -37,7 +42,7 @@ def die_of(report):
 
 
 def checked(folder, width, height):
-    """(column, line) of each window{N}.gds: the median centre of its small shapes, since a cut keeps whole shapes."""
+    """(column, line) of each window{N}.gds: where most of its small shapes lie, since a cut keeps whole shapes and adds a tap."""
     columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     step_x, step_y = width / columns, height / lines
     found = []
@@ -57,7 +62,17 @@ def checked(folder, width, height):
                 shapes.next()
         if not xs:
             raise Unread(f"{path}: no shapes")
-        found.append((min(columns - 1, int(statistics.median(xs) / step_x)), min(lines - 1, int(statistics.median(ys) / step_y))))
+        inside = collections.Counter()
+        for column in range(columns):
+            low, high = column * step_x - REACH_UM, (column + 1) * step_x + REACH_UM
+            across = [y for x, y in zip(xs, ys) if low <= x <= high]
+            if len(across) < SURE_SHARE * len(xs):
+                continue
+            for line in range(lines):
+                bottom, top_edge = line * step_y - REACH_UM, (line + 1) * step_y + REACH_UM
+                inside[column, line] = sum(1 for y in across if bottom <= y <= top_edge)
+        holding = [window for window, count in inside.items() if count >= SURE_SHARE * len(xs)]
+        found.append(holding[0] if len(holding) == 1 else None)
     return found, columns * lines
 
 
@@ -66,7 +81,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders of one level, each holding drc/ and report.json")
     parser.add_argument("--out", help="table of windows per run")
     args = parser.parse_args()
-    union, total, rows, layouts = set(), None, [], []
+    union, total, rows, layouts, placed = set(), None, [], [], []
     try:
         for folder in args.runs:
             with open(os.path.join(folder, "report.json")) as text:
@@ -79,8 +94,11 @@ def main():
             if not stated:
                 raise Unread(f"{folder}: the report does not say how many windows the deck ran on")
             windows, count = checked(folder, *die_of(report))
-            if len(windows) != int(stated.group(1)) or count != int(stated.group(2)) or len(set(windows)) != len(windows):
-                raise Unread(f"{folder}: {len(set(windows))} distinct windows of {count} read, the report says {stated.group(1)} of {stated.group(2)}")
+            if len(windows) != int(stated.group(1)) or count != int(stated.group(2)):
+                raise Unread(f"{folder}: {len(windows)} window files of a die of {count} windows, the report says {stated.group(1)} of {stated.group(2)}")
+            repeated = {window for window in windows if windows.count(window) > 1}
+            unplaced = sum(1 for window in windows if window is None or window in repeated)
+            windows = [window for window in windows if window is not None and window not in repeated]
             layout = sorted(digest[:12] for path, digest in report["inputs"].items() if path.endswith((".def", ".gds")))
             if layouts and layout != layouts[0]:
                 raise Unread(f"{folder}: another layout than the first run's ({layout} against {layouts[0]})")
@@ -90,14 +108,15 @@ def main():
             total = count
             new = set(windows) - union
             union |= set(windows)
-            rows.append(f"{folder}\t{drc['status']}\t{len(windows)}\t{len(new)}\t{len(union)}")
+            placed.append(f"{folder}\t" + " ".join(f"{column},{line}" for column, line in sorted(windows)))
+            rows.append(f"{folder}\t{drc['status']}\t{len(windows)}\t{unplaced}\t{len(new)}\t{len(union)}")
     except (Unread, OSError, KeyError, ValueError) as error:
         print(f"drc windows: {error}", file=sys.stderr)
         return 1
-    table = "run\tverdict\twindows\tnew\tunion\n" + "\n".join(rows) + "\n"
+    table = "run\tverdict\tplaced\tunplaced\tnew\tunion\n" + "\n".join(rows) + "\n"
     if args.out:
         with open(args.out, "w") as out:
-            out.write(table)
+            out.write(table + "\nwindows (column,line) that each run checked\n" + "\n".join(placed) + "\n")
     print(table, end="")
     print(f"layout {' '.join(layouts[0])}: union {len(union)} of {total} windows")
     return 0
