@@ -93,6 +93,7 @@
       "+test=tap",
       "+test=bist",
       "+test=bist_fault +bist_fault=u_shard1.",
+      "+test=bist_fault +bist_fault=u_macro",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=murphi"

@@ -422,6 +422,35 @@ or a class-table access by the configuration bus) is later by the cycles it
 waits, and the second party of a split fill enters its FIFO one edge after the
 first.
 
+The front of a shard holds the fill at issue and at most one fill behind it.
+A fill accepted at edge n issues in the cycle from n to n + 1 unless the front
+is held in that cycle or a fill ahead of it still issues. The front is held
+for one cycle in these cases:
+
+.. list-table:: front held for one cycle
+   :header-rows: 1
+
+   * - cause
+     - cycle held
+   * - split of a fill F accepted at n on a class bank
+     - n + 1 to n + 2, in which F issues its second party
+   * - split of F on a group bank
+     - n + 1 to n + 2, in which F's second party leaves the table lookup
+   * - class table read or write by the configuration bus
+     - one cycle after the request reaches the shard and before its
+       response, not seen at the ports
+
+A party whose slot is not enabled takes no group bank, so it makes no
+group-bank conflict. Accesses to other registers never hold the front.
+``fill_ready`` is low in every cycle that begins at an edge after which the
+front holds a fill behind one that has not issued all its parties. A fill can
+still be accepted at the edge at which it falls. After a split of F on a class
+bank, a fill accepted at n + 1 keeps ``fill_ready`` low from n + 1 to n + 2.
+After a split on a group bank, the next fill waits at issue from n + 1 to
+n + 2, and a fill accepted behind it at n + 2 keeps ``fill_ready`` low from
+n + 2 to n + 3. Together with the lane FIFOs, ``fill_ready`` is high exactly
+where neither this rule nor the table below holds it low.
+
 .. list-table:: firm update of a fill accepted at edge n
    :header-rows: 1
 
@@ -512,9 +541,15 @@ Resets
        first access after the release is served normally.
    * - ``aresetn``
      - clears the AXI slave and its side of the bridge
-     - AXI ready outputs are low. A configuration access already passed to
-       the ``clk`` side completes there and its response is dropped, because
-       its tag no longer matches. Fills, verdicts and purges go on.
+     - AXI ready outputs are low. An access in progress when ``aresetn``
+       falls (its address, and for a write its data, accepted while no
+       other access was in progress) has passed to the ``clk`` side. It completes there and its response
+       is dropped, because its tag no longer matches. Such a write changes
+       its own table word and no other, and such a read changes nothing.
+       An access offered from the first ``aclk`` cycle after the release is
+       taken once the ready outputs rise, after any such access has
+       completed, and is answered for its own address. Fills, verdicts and
+       purges go on.
    * - Test-Logic-Reset (TMS high for five ``tck`` edges)
      - resets the TAP to IDCODE and clears ``test_mode`` and the BIST start
        bit

@@ -1,10 +1,12 @@
 `timescale 1ns/1ps
 
 `include "mmp_access_queue.svh"
+`include "mmp_firm_path.svh"
 
 module mmp_tb;
   import mmp_ref_pkg::*;
   import mmp_bench_pkg::*;
+  import mmp_firm_pkg::*;
 
   typedef struct {
     bit [127:0] data;
@@ -269,99 +271,152 @@ module mmp_tb;
         default: purge_ready[s] = ($urandom % 100) < purge_pct[s];
       endcase
 
-  // Cycle model of the firm path, run only while every accepted party is counted and no
-  // fill is held at issue. Updates are pushed 4 edges after acceptance, each stream buffer
-  // holds two, and each firm bank serves the first requesting stream after its last one.
-  localparam int FIRM_FIFO_THRESHOLD = 8;
-  localparam int FIRM_PUSH_EDGES = 4;
-
+  // Cycle model of the firm path and of each shard's front (mmp_firm_path.svh), run only while
+  // every accepted party is counted. Splits and group-bank conflicts are known from the fill and
+  // the class table. A class table access holds the front in one cycle between its request and
+  // its response, so the bench keeps a history for each cycle in which that hold can fall.
   bit firm_timing;
   longint firm_timing_checked;
-  int lane_count[8];
-  bit lane_above[8];
-  int stream_buffer[8][$];
-  int bank_last[8];
-  int lane_bank[8][$];
-  bit [3:0] ready_next;
-  longint push_edge[8][$];
-  int push_bank[8][$];
+  firm_path firm_histories[$];
+  int firm_config_shard;
+  int firm_config_windows;
+  int firm_config_held;
 
   function automatic void firm_timing_start();
-    for (int stream = 0; stream < 8; stream++) begin
-      lane_count[stream] = 0;
-      lane_above[stream] = 0;
-      stream_buffer[stream].delete();
-      push_edge[stream].delete();
-      push_bank[stream].delete();
-      lane_bank[stream].delete();
-      bank_last[stream] = 7;
-    end
-    ready_next = '1;
+    firm_path start;
+    start = new();
+    firm_histories.delete();
+    firm_histories.push_back(start);
+    firm_config_shard = -1;
+    firm_config_windows = 0;
+    firm_config_held = 0;
     firm_timing_checked = 0;
     firm_timing = 1;
   endfunction
 
-  function automatic void firm_timing_step();
-    bit [7:0] grant;
-    bit [7:0] transfer;
-    bit [7:0] push;
-    int bank_of_push[8];
+  // the firm banks drain at one update an edge, after the last verdict
+  task automatic firm_check_drained();
+    string text;
+    int n;
+    n = 0;
+    while (firm_histories.size() == 1 && firm_histories[0].residue() != "" && n < 400) begin
+      clocks(1);
+      n++;
+    end
+    if (firm_histories.size() != 1)
+      fail($sformatf("firm path model: %0d histories left after the burst", firm_histories.size()));
+    else begin
+      text = firm_histories[0].residue();
+      if (text != "")
+        fail({"firm path model: not drained after the burst:", text});
+    end
+  endtask
 
-    // fill_ready is registered from the lane flags, which are registered from the counts
-    for (int s = 0; s < 4; s++) begin
-      if (fill_ready[s] !== ready_next[s])
-        fail($sformatf("shard %0d fill_ready %b, the firm path model gives %b (lane counts %0d and %0d)",
-                       s, fill_ready[s], ready_next[s], lane_count[2 * s], lane_count[2 * s + 1]));
-      ready_next[s] = !(lane_above[2 * s] || lane_above[2 * s + 1]);
+  function automatic longint firm_held(int cause);
+    return cause == HELD_CONFIG ? longint'(firm_config_held) : firm_histories[0].held[cause];
+  endfunction
+
+  // a class table access to shard s opens a window in which exactly one hold must fall
+  function automatic void firm_config_open(int s);
+    if (!firm_timing)
+      return;
+    firm_config_shard = s;
+    foreach (firm_histories[i]) begin
+      firm_histories[i].config_placed = 0;
+      firm_histories[i].config_held = 0;
+    end
+  endfunction
+
+  function automatic void firm_config_close();
+    firm_path kept[$];
+    bit all_held;
+    if (!firm_timing || firm_config_shard < 0)
+      return;
+    all_held = 1;
+    foreach (firm_histories[i])
+      if (firm_histories[i].config_placed) begin
+        kept.push_back(firm_histories[i]);
+        all_held &= firm_histories[i].config_held;
+      end
+    if (kept.size() == 0) begin
+      fail($sformatf("firm path model: no cycle for the class table access of shard %0d fits fill_ready", firm_config_shard));
+      kept.push_back(firm_histories[0]);
+    end
+    firm_histories = kept;
+    firm_config_windows++;
+    if (all_held)
+      firm_config_held++;
+    firm_config_shard = -1;
+  endfunction
+
+  function automatic front_fill_t front_fill(int s);
+    front_fill_t fill;
+    bit [7:0] slot[2];
+    bit [1:0] group_bank;
+    fill.valid = 1;
+    fill.phase = 0;
+    for (int party = 0; party < 2; party++) begin
+      fill.present[party] = fill_data[s][48 + 40 * party];
+      slot[party] = fill_data[s][49 + 40 * party +: 8];
+      fill.bank[party] = int'(model.class_table[s][slot[party]][14:12]);
+      group_bank[party] = model.class_table[s][slot[party]][4];
+    end
+    fill.split = fill.present == 2'b11 && slot[0][0] == slot[1][0];
+    fill.group_split = fill.present == 2'b11 && !fill.split && group_bank[0] == group_bank[1];
+    return fill;
+  endfunction
+
+  function automatic void firm_timing_step();
+    front_fill_t incoming[4];
+    firm_path next[$];
+    int matching;
+
+    for (int s = 0; s < 4; s++)
+      incoming[s] = took[s] ? front_fill(s) : '{default: 0};
+
+    // drop every history that fill_ready contradicts; if none is left, report the first
+    matching = -1;
+    foreach (firm_histories[i])
+      if (fill_ready === firm_histories[i].ready_next && matching < 0)
+        matching = i;
+    if (matching < 0) begin
+      for (int s = 0; s < 4; s++)
+        if (fill_ready[s] !== firm_histories[0].ready_next[s])
+          fail($sformatf("shard %0d fill_ready %b, the firm path model gives %b (lane counts %0d and %0d)",
+                         s, fill_ready[s], firm_histories[0].ready_next[s],
+                         firm_histories[0].lane_count[2 * s], firm_histories[0].lane_count[2 * s + 1]));
+    end else begin
+      firm_path kept[$];
+      foreach (firm_histories[i])
+        if (fill_ready === firm_histories[i].ready_next)
+          kept.push_back(firm_histories[i]);
+      firm_histories = kept;
     end
     firm_timing_checked++;
 
-    // round-robin grant per bank on the buffer heads
-    grant = 0;
-    for (int bank = 0; bank < 8; bank++) begin
-      int chosen;
-      chosen = -1;
-      for (int i = 1; i <= 8 && chosen < 0; i++) begin
-        int stream;
-        stream = (bank_last[bank] + i) % 8;
-        if (stream_buffer[stream].size() != 0 && stream_buffer[stream][0] == bank)
-          chosen = stream;
+    // a history still waiting for the hold splits into one that takes it now and one that waits
+    foreach (firm_histories[i]) begin
+      if (firm_config_shard >= 0 && !firm_histories[i].config_placed) begin
+        firm_path placed;
+        placed = firm_histories[i].copy();
+        placed.config_placed = 1;
+        placed.step(cyc, took, incoming, 4'(1 << firm_config_shard));
+        next.push_back(placed);
       end
-      if (chosen >= 0) begin
-        grant[chosen] = 1;
-        bank_last[bank] = chosen;
-      end
+      firm_histories[i].step(cyc, took, incoming, 4'b0);
+      next.push_back(firm_histories[i]);
     end
 
-    // lane FIFO to stream buffer, and the pushes due at this edge
-    for (int stream = 0; stream < 8; stream++) begin
-      transfer[stream] = lane_count[stream] > 0 && stream_buffer[stream].size() < 2;
-      push[stream] = push_edge[stream].size() != 0 && push_edge[stream][0] == cyc;
-      if (push[stream]) begin
-        void'(push_edge[stream].pop_front());
-        bank_of_push[stream] = push_bank[stream].pop_front();
-      end
+    firm_histories.delete();
+    foreach (next[i]) begin
+      bit known;
+      known = 0;
+      foreach (firm_histories[j])
+        if (!known && firm_histories[j].same(next[i]))
+          known = 1;
+      if (!known)
+        firm_histories.push_back(next[i]);
     end
-
-    for (int stream = 0; stream < 8; stream++) begin
-      if (grant[stream])
-        void'(stream_buffer[stream].pop_front());
-      if (transfer[stream])
-        stream_buffer[stream].push_back(lane_bank[stream].pop_front());
-      if (push[stream])
-        lane_bank[stream].push_back(bank_of_push[stream]);
-      lane_count[stream] += int'(push[stream]) - int'(transfer[stream]);
-      lane_above[stream] = lane_count[stream] > FIRM_FIFO_THRESHOLD;
-    end
-
-    // parties accepted now are pushed later, each to its own lane
-    for (int s = 0; s < 4; s++)
-      if (took[s])
-        for (int party = 0; party < 2; party++)
-          if (fill_data[s][48 + 40 * party]) begin
-            push_edge[2 * s + party].push_back(cyc + FIRM_PUSH_EDGES);
-            push_bank[2 * s + party].push_back(int'(model.class_table[s][fill_data[s][49 + 40 * party +: 8]][14:12]));
-          end
   endfunction
 
   // link monitor and model feed
@@ -799,7 +854,10 @@ module mmp_tb;
       while (axiq.ops.size() == 0 || axi_busy)
         @(negedge clk);
       axi_busy = 1;
+      if (axiq.ops[0].addr[19:18] == 0 && axiq.ops[0].addr[15:0] < 'h400 && axiq.ops[0].strb == 4'hF)
+        firm_config_open(int'(axiq.ops[0].addr[17:16]));
       axi_execute(axiq.ops[0]);
+      firm_config_close();
       void'(axiq.ops.pop_front());
       axiq.done++;
       axi_busy = 0;
@@ -1169,6 +1227,7 @@ module mmp_tb;
   // tests
 
   `include "mmp_tb_tests.svh"
+  `include "mmp_tb_tap_paths.svh"
 
   // main
 

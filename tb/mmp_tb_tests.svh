@@ -251,7 +251,19 @@
     axi_check(shard_reg(0, 4 * 201));
     if (verdicts_total[0] == verdicts_before)
       fail("no verdicts while the axi side was in reset");
-    wait_fills_sent();
+
+    // aresetn alone while a write and while a read is on its way to shard 1
+    for (int s = 0; s < 4; s++)
+      gen_fills(s, 1500, k);
+    axi_flush();
+    verdicts_before = verdicts_total[1];
+    for (int delay = 0; delay < 3; delay++) begin
+      axi_reset_in_flight(1, delay);
+      axi_reset_in_flight(0, delay);
+    end
+    if (verdicts_total[1] == verdicts_before)
+      fail("no verdicts while the axi side was in reset");
+    stop_traffic();
     settle();
 
     // rst_n alone while a read is outstanding
@@ -294,6 +306,118 @@
     settle();
     for (int s = 0; s < 4; s++)
       check_state(s);
+  endtask
+
+  // aresetn alone a few aclk cycles after an access to shard 1 was accepted, before its
+  // response, with a read of the same shard offered in the first aclk cycle after the release.
+  // The write must have been made, and the read must answer for its own entry.
+  task automatic axi_reset_in_flight(bit write, int delay);
+    bit [19:0] target;
+    bit [19:0] neighbour;
+    bit [19:0] first;
+    bit [31:0] value;
+    bit [31:0] want;
+    bit known;
+    bit answered;
+    int n;
+    string kind;
+    kind = write ? "write" : "read";
+    target = shard_reg(1, 4 * (208 + 2 * delay + write));
+    neighbour = shard_reg(1, 4 * (224 + 2 * delay + write));
+    value = {16'hC0DE, 7'(delay), write, 8'h5A};
+    axi_write(target, ~value);
+    axi_write(neighbour, {value[15:0], value[31:16]});
+    axi_flush();
+
+    axi_lock();
+    @(posedge aclk);
+    @(negedge clk);
+    answered = 0;
+    n = 0;
+    if (write) begin
+      bit aw_done;
+      bit w_done;
+      axi_awaddr = target;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1;
+      axi_wvalid = 1;
+      axi_bready = 1;
+      aw_done = 0;
+      w_done = 0;
+      while (!(aw_done && w_done) && n < 100) begin
+        aclocks(1);
+        n++;
+        if (s_aw) begin
+          aw_done = 1;
+          axi_awvalid = 0;
+        end
+        if (s_w) begin
+          w_done = 1;
+          axi_wvalid = 0;
+        end
+      end
+    end else begin
+      axi_araddr = target;
+      axi_arvalid = 1;
+      axi_rready = 1;
+      do begin
+        aclocks(1);
+        n++;
+      end while (!s_ar && n < 100);
+      axi_arvalid = 0;
+    end
+    repeat (delay) begin
+      aclocks(1);
+      answered |= s_b || s_r;
+    end
+    if (answered || axi_bvalid || axi_rvalid)
+      fail($sformatf("axi %s answered %0d aclk cycles after acceptance, before the reset", kind, delay));
+    #0.11;
+    aresetn = 0;
+    axi_reset = 1;
+    aclocks(2);
+    @(negedge clk);
+    #0.05;
+    aresetn = 1;
+    axi_reset = 0;
+
+    // the same shard at once: the written entry after a write, another entry after a read
+    first = write ? target : neighbour;
+    axi_araddr = first;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    axi_bready = 1;
+    n = 0;
+    do begin
+      aclocks(1);
+      n++;
+      if (s_ar)
+        axi_arvalid = 0;
+      if (s_b)
+        fail("axi write response after aresetn for a write accepted before it");
+      if (s_r && axi_arvalid)
+        fail("axi read response after aresetn before the next read was accepted");
+    end while (!(s_r && !axi_arvalid) && n < 200);
+    axi_arvalid = 0;
+    axi_rready = 0;
+    axi_bready = 0;
+    axi_busy = 0;
+    if (write) begin
+      model.apply_write(target, value);
+      intent.apply_write(target, value);
+    end
+    want = model.read_value(first, known);
+    if (!s_r)
+      fail($sformatf("read of %h in the first aclk cycle after aresetn never answered", first));
+    else if (s_rresp != OKAY || s_rdata !== want)
+      fail($sformatf("read of %h in the first aclk cycle after aresetn (%s in flight, reset %0d cycles after acceptance): resp %0d data %h, expected OKAY %h",
+                     first, kind, delay, s_rresp, s_rdata, want));
+
+    // the write changed its own entry only
+    axi_check(target);
+    axi_check(neighbour);
+    axi_flush();
   endtask
 
   // conflicts
@@ -422,6 +546,7 @@
           fail($sformatf("firm %0d of shard %0d slot %0d did not trip on its 100th update", 128 * s + 8 * (c - 48), s, c));
 
     firm_ready_sweep();
+    front_hold_sweep();
   endtask
 
   function automatic bit [127:0] lane_fill(int s, bit party0, bit party1);
@@ -466,15 +591,60 @@
             push_fill(s, lane_fill(s, 1, 1));
         end
         settle();
-        for (int stream = 0; stream < 8; stream++)
-          if (lane_count[stream] != 0 || stream_buffer[stream].size() != 0)
-            fail($sformatf("firm path model: stream %0d not drained after the burst", stream));
+        firm_check_drained();
       end
     firm_timing = 0;
     no_purge_expected = 0;
     $display("firm path model: fill_ready checked on %0d edges", firm_timing_checked);
     if (firm_timing_checked < 1000)
       fail("firm path model ran on too few edges");
+  endtask
+
+  function automatic bit [127:0] bank_fill(int s, int slot0, int slot1);
+    ts_now[s] += 1;
+    return make_fill(ts_now[s], 10, 1, 8'(slot0), 100, 3, 1, 8'(slot1), 100, 3);
+  endfunction
+
+  // Fills held at issue under the firm path model. Slots 60 and 62 share class bank 0, so a fill
+  // naming both is split. Slots 60 and 63 lie in different class banks, but their groups 6 and
+  // 10 share group bank 0. Every firm is in bank 0, so the lane FIFOs push back as well. Shard 0
+  // sends splits back to back, shard 1 group-bank conflicts, shard 2 a mix with gaps and shard 3
+  // fills that wait for nothing.
+  task automatic front_hold_sweep();
+    for (int s = 0; s < 4; s++) begin
+      set_class(s, 62, 6, 8, 128 + 16 * s);
+      set_class(s, 63, 6, 10, 136 + 16 * s);
+      enable_slot(s, 62);
+      enable_slot(s, 63);
+    end
+    no_purge_expected = 1;
+    push_fill(3, lane_fill(3, 0, 1));
+    settle();
+    firm_timing_start();
+
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int i = 0; i < 40; i++) begin
+        push_fill(0, bank_fill(0, 60, 62));
+        push_fill(1, bank_fill(1, 60, 63));
+        case ($urandom % 4)
+          0: push_fill(2, bank_fill(2, 62, 60), burst == 1 ? $urandom % 3 : 0);
+          1: push_fill(2, bank_fill(2, 63, 60), burst == 1 ? $urandom % 3 : 0);
+          2: push_fill(2, bank_fill(2, 60, 61), burst == 1 ? $urandom % 3 : 0);
+          default: push_fill(2, lane_fill(2, 0, 1), burst == 1 ? $urandom % 3 : 0);
+        endcase
+        push_fill(3, bank_fill(3, 61, 60), burst == 2 ? 1 : 0);
+      end
+      settle();
+      firm_check_drained();
+    end
+    firm_timing = 0;
+    no_purge_expected = 0;
+    $display("firm path model: held fills checked on %0d edges, %0d behind a split, %0d behind a group-bank conflict",
+             firm_timing_checked, firm_held(HELD_SPLIT), firm_held(HELD_GROUP));
+    if (firm_held(HELD_SPLIT) == 0)
+      fail("firm path model checked no fill held behind a split");
+    if (firm_held(HELD_GROUP) == 0)
+      fail("firm path model checked no fill held behind a group-bank conflict");
   endtask
 
   // trips
@@ -727,6 +897,49 @@
     check_state(3);
 
     crossbar_sweep();
+    pinned_limits();
+  endtask
+
+  // Group counters pinned at their ends against limits at and next to those ends. A full
+  // percentage of 256 a party saturates the 16-bit group percentage on the 256th party, which
+  // exceeds a limit of 0xFFFE and never one of 0xFFFF. Three parties of the largest delta pin
+  // the 32-bit group delta at its maximum or minimum, and a minimum of -2^31 exceeds a limit of
+  // 0x7FFFFFFF but not one of 0x80000000.
+  task automatic pinned_limits();
+    bit [31:0] delta_limit[2][2] = '{'{32'h7FFF_FFFF, 32'h7FFF_FFFF}, '{32'h7FFF_FFFE, 32'h8000_0000}};
+    set_firm_profile(10, '1, '1, '1);
+    set_firm_profile(11, '1, '1, '1);
+    for (int s = 0; s < 4; s++) begin
+      set_class_profile(s, 10, '1, '1, '1, '1, '1);
+      set_class_profile(s, 11, '1, '1, '1, '1, '1);
+      for (int c = 90; c < 92; c++) begin
+        set_class(s, c, 10 + c - 90, c, 400 + 2 * s + c - 90);
+        write_group_bitmap(s, c, 256'(1) << c);
+        enable_slot(s, c);
+      end
+    end
+    set_group_profile(0, 10, '1, '1, 16'hFFFF, '1, '1);
+    set_group_profile(1, 10, '1, '1, 16'hFFFE, '1, '1);
+    for (int s = 2; s < 4; s++) begin
+      set_group_profile(s, 10, '1, '1, '1, '1, delta_limit[s - 2][0]);
+      set_group_profile(s, 11, '1, '1, '1, '1, delta_limit[s - 2][1]);
+    end
+
+    for (int i = 0; i < 300; i++)
+      push_checked(0, make_fill(32'h5000 + i, 10, 1, 90, 10, 0, 0, 0, 0, 0), {5'b0, COUNTED}, '1);
+    for (int i = 0; i < 256; i++)
+      push_checked(1, make_fill(32'h5000 + i, 10, 1, 90, 10, 0, 0, 0, 0, 0), {5'b0, i == 255 ? TRIPPED : COUNTED}, '1);
+    for (int i = 0; i < 3; i++) begin
+      bit last;
+      last = i == 2;
+      push_checked(2, make_fill(32'h5000 + i, 16'hFFFF, 1, 90, 10, 15'h3FFF, 0, 0, 0, 0), {5'b0, COUNTED}, '1);
+      push_checked(2, make_fill(32'h5100 + i, 16'hFFFF, 1, 91, 10, 15'h4000, 0, 0, 0, 0), {5'b0, last ? TRIPPED : COUNTED}, '1);
+      push_checked(3, make_fill(32'h5000 + i, 16'hFFFF, 1, 90, 10, 15'h3FFF, 0, 0, 0, 0), {5'b0, last ? TRIPPED : COUNTED}, '1);
+      push_checked(3, make_fill(32'h5100 + i, 16'hFFFF, 1, 91, 10, 15'h4000, 0, 0, 0, 0), {5'b0, COUNTED}, '1);
+    end
+    settle();
+    for (int s = 0; s < 4; s++)
+      check_state(s);
   endtask
 
   // Every stream into every firm bank. In pass p, party l of shard s (stream 2s + l) updates
@@ -1133,6 +1346,49 @@
     for (int s = 0; s < 4; s++)
       check_state(s);
     check_firm_tripped();
+
+    class_table_holds();
+  endtask
+
+  // Class table accesses among back-to-back fills under the firm path model. Stream 2s + L
+  // sends only to firm bank 2s + L, so no bank is shared and fill_ready falls only where an
+  // access holds the front with a fill behind it. The profile, enable and membership reads in
+  // between must hold nothing.
+  task automatic class_table_holds();
+    set_firm_profile(6, '1, '1, '1);
+    for (int s = 0; s < 4; s++) begin
+      open_profile(s, 6);
+      set_class(s, 60, 6, 6, 320 + 2 * s);
+      set_class(s, 61, 6, 7, 321 + 2 * s);
+      enable_slot(s, 60);
+      enable_slot(s, 61);
+    end
+    no_purge_expected = 1;
+    settle();
+    firm_timing_start();
+
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 3000; i++)
+        push_fill(s, lane_fill(s, 1, 1));
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < 4; s++) begin
+        axi_check(shard_reg(s, 4 * 60));
+        axi_check(shard_reg(s, 'h800 + 'h40 * 6 + 4));
+        axi_write(shard_reg(s, 4 * (120 + round)), $urandom);
+        axi_check(shard_reg(s, 'h400 + 4));
+        axi_write(shard_reg(s, 4 * 61), intent.class_table[s][61]);
+        axi_check(shard_reg(s, 'h2000 + 'h20 * 6));
+      end
+    axi_flush();
+    stop_traffic();
+    settle();
+    firm_check_drained();
+    firm_timing = 0;
+    no_purge_expected = 0;
+    $display("firm path model: held fills checked on %0d edges, %0d behind a class table access (%0d accesses)",
+             firm_timing_checked, firm_held(HELD_CONFIG), firm_config_windows);
+    if (firm_held(HELD_CONFIG) == 0)
+      fail("firm path model checked no fill held behind a class table access");
   endtask
 
   // tap
@@ -1201,6 +1457,7 @@
     if (out[0] !== 0)
       fail("test_mode survived rst_n");
 
+    tap_paths();
     tap_reset();
 
     // the core still works, test_mode clear
@@ -1297,6 +1554,9 @@
       bist_run(0, 0, 1, 0);
       expect_fresh_after_bist();
     end
+
+    // the held result read again through pause-ir and pause-dr
+    bist_read_paused(faulty);
   endtask
 
   task automatic test_bist_fault();

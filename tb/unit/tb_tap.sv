@@ -41,6 +41,64 @@ module tb_tap;
     end
   endtask
 
+  // dr scan entered from select-dr-scan, leaving update-dr for select-dr-scan or run-test/idle
+  task automatic dr_from_select(input int length, input logic [1023:0] data_in, output logic [1023:0] data_out,
+                                input logic to_select);
+    logic unused;
+    logic bit_out;
+    data_out = '0;
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      jtag_clock(i == length - 1, data_in[i], bit_out, 1'b1);
+      data_out[i] = bit_out;
+    end
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(to_select, 1'b0, unused, 1'b0);
+  endtask
+
+  task automatic ir_from_select(input logic [3:0] code, output logic [3:0] captured, input logic to_select);
+    logic unused;
+    logic bit_out;
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      jtag_clock(i == 3, code[i], bit_out, 1'b1);
+      captured[i] = bit_out;
+    end
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(to_select, 1'b0, unused, 1'b0);
+  endtask
+
+  // capture-dr to exit1-dr and on to update-dr, tdi held at value
+  task automatic dr_no_shift(input logic value);
+    logic unused;
+    jtag_clock(1'b1, value, unused, 1'b0);
+    jtag_clock(1'b0, value, unused, 1'b0);
+    jtag_clock(1'b1, value, unused, 1'b0);
+    jtag_clock(1'b1, value, unused, 1'b0);
+    jtag_clock(1'b0, value, unused, 1'b0);
+  endtask
+
+  // capture-dr to exit1-dr, a pause, then exit2-dr into the shift
+  task automatic dr_shift_after_exit1(input int length, input int hold, input logic [1023:0] data_in,
+                                      output logic [1023:0] data_out);
+    logic unused;
+    logic bit_out;
+    data_out = '0;
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b1, unused, 1'b0);
+    jtag_clock(1'b1, 1'b1, unused, 1'b0);
+    jtag_pause(hold, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      jtag_clock(i == length - 1, data_in[i], bit_out, 1'b1);
+      data_out[i] = bit_out;
+    end
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    jtag_clock(1'b0, 1'b0, unused, 1'b0);
+  endtask
+
   initial begin
     four_state = $isunknown(unknown);
 
@@ -200,6 +258,76 @@ module tb_tap;
     check(dr_out[757:0] === expected, "bist shift resumes after rst_n");
     check(bist_start_bit === 1'b1, "start bit set by the update after rst_n");
     jtag_reset();
+
+    // update-dr and update-ir straight to select-dr-scan
+    enable_errors_before = enable_errors;
+    foreach (dr_in[i])
+      dr_in[i] = 1'((i * 3 + 1) % 5 < 2);
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    dr_from_select(32, dr_in, dr_out, 1'b1);
+    check(dr_out[31:0] === 32'h1D4D_0001, "idcode, first of two scans back to back");
+    dr_from_select(32, dr_in, dr_out, 1'b1);
+    check(dr_out[31:0] === 32'h1D4D_0001, "idcode from update-dr through select-dr-scan");
+    ir_from_select(4'b1111, ir_out, 1'b1);
+    check(ir_out === 4'b0001, "ir capture from update-dr through select-dr-scan");
+    dr_from_select(17, dr_in, dr_out, 1'b1);
+    check(dr_out[0] === 1'b0 && dr_out[16:1] === dr_in[15:0], "bypass from update-ir through select-dr-scan");
+    dr_from_select(17, ~dr_in, dr_out, 1'b1);
+    check(dr_out[0] === 1'b0 && dr_out[16:1] === ~dr_in[15:0], "bypass, second scan back to back");
+    ir_from_select(4'b1001, ir_out, 1'b1);
+    dr_from_select(1, 1024'd1, dr_out, 1'b1);
+    check(dr_out[0] === 1'b0 && test_mode === 1'b1, "scan register from update-ir, test_mode set");
+    dr_from_select(1, 1024'd1, dr_out, 1'b1);
+    check(dr_out[0] === 1'b1, "test_mode set by the update before select-dr-scan");
+
+    // update-ir through select-dr-scan to select-ir-scan
+    ir_from_select(4'b1111, ir_out, 1'b1);
+    ir_from_select(4'b1001, ir_out, 1'b1);
+    check(ir_out === 4'b0001, "ir capture after update-ir, select-dr-scan and select-ir-scan");
+    dr_from_select(1, 1024'd0, dr_out, 1'b1);
+    check(dr_out[0] === 1'b1 && test_mode === 1'b0, "scan register selected by the second of two ir scans");
+    ir_from_select(4'b0001, ir_out, 1'b1);
+    dr_from_select(32, dr_in, dr_out, 1'b0);
+    check(dr_out[31:0] === 32'h1D4D_0001, "idcode loaded by update-ir before select-dr-scan");
+    check(enable_errors == enable_errors_before, "tdo_en low outside shift on the select-dr-scan paths");
+
+    // capture-dr to exit1-dr with no shift: update loads the captured value
+    enable_errors_before = enable_errors;
+    jtag_ir(4'b1001, ir_out);
+    jtag_dr(1, 1024'd1, dr_out);
+    dr_no_shift(1'b0);
+    check(test_mode === 1'b1, "test_mode kept by update-dr after capture and exit1 with tdi 0");
+    jtag_dr(1, 1024'd0, dr_out);
+    check(dr_out[0] === 1'b1, "test_mode reads 1 after update-dr with no shift");
+    dr_no_shift(1'b1);
+    check(test_mode === 1'b0, "test_mode kept by update-dr after capture and exit1 with tdi 1");
+    jtag_ir(4'b1000, ir_out);
+    dr_no_shift(1'b0);
+    check(bist_start_bit === 1'b1, "start bit loaded from captured done 1 with no shift");
+    bist_done = 1'b0;
+    for (int i = 0; i < 3; i++)
+      jtag_clock(1'b0, 1'b0, unused, 1'b0);
+    dr_no_shift(1'b1);
+    check(bist_start_bit === 1'b0, "start bit loaded from captured done 0 with no shift");
+    bist_done = 1'b1;
+    for (int i = 0; i < 3; i++)
+      jtag_clock(1'b0, 1'b0, unused, 1'b0);
+
+    // capture-only registers: nothing is shifted from capture-dr to exit2-dr
+    dr_shift_after_exit1(758, 4, 1024'd0, dr_out);
+    check(dr_out[757:0] === expected, "bist register shifted after capture, exit1, pause and exit2");
+    jtag_ir(4'b0001, ir_out);
+    dr_shift_after_exit1(64, 3, dr_in, dr_out);
+    check(dr_out[31:0] === 32'h1D4D_0001 && dr_out[63:32] === dr_in[31:0], "idcode shifted after capture, exit1, pause and exit2");
+    dr_no_shift(1'b1);
+    jtag_dr(32, 1024'd0, dr_out);
+    check(dr_out[31:0] === 32'h1D4D_0001, "idcode after a capture with no shift");
+    jtag_ir(4'b1111, ir_out);
+    dr_no_shift(1'b1);
+    jtag_dr(17, dr_in, dr_out);
+    check(dr_out[0] === 1'b0 && dr_out[16:1] === dr_in[15:0], "bypass after a capture with no shift");
+    jtag_reset();
+    check(enable_errors == enable_errors_before, "tdo_en low from capture-dr to update-dr with no shift");
 
     check(enable_errors == 0, "tdo_en high exactly in shift states");
 
