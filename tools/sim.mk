@@ -16,7 +16,7 @@ MODEL_SOURCES := $(wildcard rtl/models/*.v)
 # the kit cells that the RTL instantiates; sign-off brings its own
 CELL_SOURCES := tb/mmp_cells.sv
 BENCH_SOURCES := tb/mmp_ref.sv tb/mmp_tb.sv
-BENCH_INCLUDES := tb/mmp_tb_tests.svh tb/mmp_access_queue.svh
+BENCH_INCLUDES := tb/mmp_tb_tests.svh tb/mmp_tb_tap_paths.svh tb/mmp_access_queue.svh tb/mmp_firm_path.svh
 
 BENCH_RUNS := \
   test=workload \
@@ -29,6 +29,7 @@ BENCH_RUNS := \
   test=bist \
   test=bist_fault,bist_fault=u_lookup.g_copy[1],bist_fault_index=61 \
   test=bist_fault,bist_fault=u_shard1. \
+  test=bist_fault,bist_fault=u_macro \
   test=random,seed=1 \
   test=random,seed=2 \
   test=murphi
