@@ -30,19 +30,19 @@ routed: top
 	$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top
 
 # hand-off of each level: GDS, abstract, timing views and parasitics at SS, TT and FF, netlist and
-# the constraints of every mode; the top's views are held to its layout. Then the chain map and the
-# BIST result of the final netlists.
+# the constraints of every mode; the top's views are held to its layout. Then the chain map, the
+# BIST result of the final netlists, and the mode files written plain and timed against the
+# project's own.
 handoff: top
-	@mkdir -p build/handoff/mmp_shard/sdc build/handoff/mmp_top/sdc
+	@mkdir -p build/handoff/mmp_shard build/handoff/mmp_top
 	$(MAKE) -f tools/top.mk top-views top-views-compare top-views-selftest
 	cp build/mmp_shard/views/mmp_shard.{gds,lef,v} build/mmp_shard/views/mmp_shard_{SS,TT,FF}.{lib,spef} \
 	  build/handoff/mmp_shard/
 	cp build/mmp_top/final.gds build/handoff/mmp_top/mmp_top.gds
 	cp build/mmp_top/final.v build/handoff/mmp_top/mmp_top.v
 	cp build/mmp_top/views/mmp_top.lef build/mmp_top/views/mmp_top_{SS,TT,FF}.{lib,spef} build/handoff/mmp_top/
-	cp constraints/mmp_shard/*.sdc build/handoff/mmp_shard/sdc/
-	cp constraints/mmp_top/*.sdc build/handoff/mmp_top/sdc/
 	$(MAKE) -f scripts/handoff.mk handoff-chains handoff-bist handoff-selftest
+	$(MAKE) -f scripts/handoff.mk handoff-sdc handoff-sdc-check handoff-sdc-selftest
 
 # the bumps that the top's sign-off reads are those of its power grid
 BUMPS_CHECK = $(MAKE) -j1 -f tools/top.mk top-bumps && cmp build/mmp_top/power_sources.toml signoff/mmp_top.bumps.toml

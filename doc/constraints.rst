@@ -293,3 +293,100 @@ first placement missed by 165 ps on its paths into the shards at 360 ps (run
 011), and 100 ps leaves the top's enable tree about 350 ps to reach the
 shards' pins. The scan ports move data only in shift. In the at-speed modes their budgets
 keep the ports constrained but stand for no transfer that is sampled.
+
+Delivered files
+---------------
+
+The hand-off carries one plain file for each level, mode and corner in
+``build/handoff/LEVEL/sdc`` (:doc:`integration`). ``make handoff`` writes them
+from the mode files above on the delivered netlist, SPEF and Liberty of each
+level, the top with the shard's delivered Liberty as its macro, at SS and FF.
+
+``scripts/clock_arrivals.tcl`` reads a mode file in ``sta`` with the tree
+built and the clocks propagated, one corner a session, and records the pin
+that ``at_mean_arrival`` chose for each clock with the registers' arrivals and
+their mean. ``scripts/plain_sdc.tcl`` then replays the mode file in a Tcl
+interpreter of its own, in which every SDC command writes itself out with its
+variables and object lists resolved and its comments kept, and
+``at_mean_arrival`` gives ``-clock`` and ``-reference_pin`` on the chosen pin.
+A command that it does not know stops it.
+
+``handoff-sdc-check`` times each delivered file against the mode file that it
+was written from, in fresh ``sta`` sessions of one corner each: the delivered
+file alone on the delivered views, and the project's mode file on the same
+views. The project's file times the design while it is read, so a load that it
+sets later is timed wrongly until the SPEF is read again, and both sessions
+read the SPEF once more after the constraints. A session fails on any of
+these:
+
+- a warning or error while the file is read, and in the delivered file any
+  single pattern of an object list that matches nothing
+- an input without an input delay, other than a clock's own port and an input
+  whose paths a ``set_max_delay`` bounds (the top's ``rst_n`` and
+  ``aresetn``)
+- an output without an output delay
+- a worst slack that cannot be read
+
+The worst setup and hold slack of the two sessions must agree within 0.5 ps
+at each level, mode and corner, and both must leave the same number of
+endpoints unconstrained. The table goes to ``build/handoff/sdc_check.txt``.
+``handoff-sdc-selftest`` shows the check failing on a shard file without the
+budget of ``purge_ready`` and on one whose SRAM derate names a lib cell that
+does not exist, and the table failing on a difference of 0.6 ps and on a
+missing session.
+
+In run 612 all 16 sessions agreed to the last digit (0.001 ps). The shard's
+shift mode leaves 6,912 scan inputs unconstrained under both files.
+
+.. list-table:: worst slack of the delivered files, equal to the project's (ps, run 612)
+   :header-rows: 1
+
+   * - level
+     - modes
+     - corner
+     - setup
+     - hold
+   * - ``mmp_shard``
+     - func, capture, bist
+     - SS
+     - 15.637
+     - 45.762
+   * - ``mmp_shard``
+     - func, capture, bist
+     - FF
+     - 112.867
+     - 16.053
+   * - ``mmp_shard``
+     - shift
+     - SS
+     - 900.908
+     - 46.148
+   * - ``mmp_shard``
+     - shift
+     - FF
+     - 935.278
+     - 16.053
+   * - ``mmp_top``
+     - func, capture, bist
+     - SS
+     - 2.657
+     - 22.059
+   * - ``mmp_top``
+     - func, capture, bist
+     - FF
+     - 134.520
+     - 7.274
+   * - ``mmp_top``
+     - shift
+     - SS
+     - 622.465
+     - 21.860
+   * - ``mmp_top``
+     - shift
+     - FF
+     - 773.517
+     - 10.811
+
+These sessions read the SPEF of the hand-off and the top's shard as its
+Liberty view, so their figures differ from the sign-off's, which extracts its
+own parasitics (top setup +1.2 ps at SS in run 610).

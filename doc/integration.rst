@@ -56,12 +56,70 @@ clean checkout.
    * - SDC
      - ``sdc/``
      - ``sdc/``
-     - the constraints of every mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``,
-       ``bist.sdc``) with the files of the clocks and interfaces that they read
-       (:doc:`constraints`)
+     - one plain file for each sign-off mode and corner (``func_SS.sdc``, ``func_FF.sdc``,
+       ``shift_SS.sdc`` and so on for ``capture`` and ``bist``), written from the project's
+       constraints on the routed layout
 
-The port budgets of the mode files are set with the sign-off command's ``at_mean_arrival``, so
-they need that command's SDC procedures. ``views.sdc`` of each level needs none.
+Constraints
+~~~~~~~~~~~
+
+Each mode file stands alone. It reads no other file, calls no procedure and names no path, so a
+stock timer such as OpenSTA's ``sta`` reads it with the level's netlist, SPEF and Liberty and
+nothing else. It holds, in the order of the project's constraints (:doc:`constraints`), the units
+(ps and fF), the clocks with their uncertainty and derates, the mode's case analysis, the top's
+exceptions with their reasons as comments, the driving cell on every input and the loads on the
+outputs, the input and output delays of every port, and ``set_propagated_clock`` on all clocks.
+
+Every budget counts from the mean clock arrival at the level's registers, which the project's
+constraints find on the layout when they are read, one corner at a time. The delivered files
+give that point as ``-clock`` with ``-reference_pin`` on the register clock pin that was chosen
+at the file's corner, so there is one file for SS and one for FF. The comment above a clock's
+first budget names the pin, its arrival and the registers' mean. No TT file is delivered, and the
+TT views serve power and typical estimates only.
+
+.. list-table:: reference pins of the delivered files (run 612)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - modes
+     - SS
+     - FF
+   * - ``mmp_shard``
+     - ``clk``
+     - func, capture, bist
+     - ``g_bank[0].u_class.near_entry[220]$_DFF_P_/CLK``
+     - ``u_config.g_profile[5].g_word[8].value[1]$_SDFFE_PP0P_/CLK``
+   * - ``mmp_shard``
+     - ``clk``
+     - shift
+     - ``g_fifo[0].u_fifo.storage[1001]$_DFFE_PP_/CLK``
+     - ``g_bank[1].u_class.s3_percent_limit[5]$_DFF_P_/CLK``
+   * - ``mmp_top``
+     - ``clk``
+     - func, capture, bist
+     - ``g_bank[4].u_bank.u_sram.u_bist.element[2]$_SDFFE_PP0P_/CLK``
+     - ``u_registers.g_profile[11].window[6]$_SDFFE_PP0P_/CLK``
+   * - ``mmp_top``
+     - ``clk``
+     - shift
+     - ``g_bank[4].u_bank.c_delta_limit[4]$_DFF_P_/CLK``
+     - ``g_stream[1].u_buffer.head_data[60]$_DFFE_PP_/CLK``
+   * - ``mmp_top``
+     - ``aclk``
+     - all
+     - ``u_axi_slave.request_address[8]$_DFFE_PP_/CLK``
+     - ``u_axi_slave.ar_address[13]$_DFFE_PP_/CLK``
+   * - ``mmp_top``
+     - ``tck``
+     - all
+     - ``u_tap.dr[497]$_DFFE_PP_/CLK``
+     - ``u_tap.dr[267]$_DFFE_PP_/CLK``
+
+The pins are chosen in OpenSTA on the delivered netlist and SPEF, where the SRAMs' clock pins
+count among the registers. The sign-off reads the DEF in OpenROAD, where ``at_mean_arrival``
+leaves macros out, so its reference can be another register near the mean. Each delivered file
+is timed against the project's constraints at its corner (:doc:`constraints`, Delivered files).
 
 The chain map (every cell of the 16 chains in shift order, with clock, place and hop, the lockup
 latches and the cells off the chains) is written by ``make handoff`` to ``build/handoff/chains``

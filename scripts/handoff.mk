@@ -89,3 +89,114 @@ handoff-selftest:
 	$(call expect_fail,python3 scripts/bist_table.py --log $(HANDOFF_SELFTEST)/no_result.log --out $(HANDOFF_SELFTEST)/no_result.txt,\
 	  bist_table.py,no_result.log: no BIST result)
 	@echo "handoff-selftest: every script failed on its bad input as expected"
+
+# Constraints of every mode and corner as one plain file, with the port budgets' reference pins as
+# the project's files resolve them on the routed layout at that corner, then each file against the
+# project's own in fresh sessions of one corner. Sessions run side by side in a make of their own, which reads
+# the flows' Liberty lists.
+HANDOFF_LEVELS := mmp_shard mmp_top
+HANDOFF_MODES := func shift capture bist
+SDC_CORNERS := SS FF
+SDC_SIDES := plain project
+SDC_SESSIONS := $(HANDOFF_BUILD)/sdc_sessions
+SDC_TABLE := $(HANDOFF_BUILD)/sdc_check.txt
+SDC_SELFTEST := $(HANDOFF_SELFTEST)/sdc
+SDC_TOLERANCE := 0.5
+SDC_JOBS := 8
+SDC_THREADS := 1
+SDC_WRITES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),\
+  sdc-write/$(level)/$(mode)/$(corner))))
+SDC_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(foreach side,$(SDC_SIDES),sdc-check/$(level)/$(mode)/$(corner)/$(side)))))
+SDC_TABLE_ARGS = --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(SDC_CORNERS) --tolerance $(SDC_TOLERANCE)
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest
+
+ifndef HANDOFF_SDC_FLOW
+
+handoff-sdc handoff-sdc-check handoff-sdc-selftest:
+	@$(MAKE) --no-print-directory -j $(SDC_JOBS) -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $@
+
+else
+
+include flow/shard/config.mk
+SDC_LIBS_mmp_shard_SS := $(SS_LIB_FILES)
+SDC_LIBS_mmp_shard_FF := $(FF_LIB_FILES)
+include flow/top/config.mk
+SDC_LIBS_mmp_top_SS := $(filter-out $(SHARD_SS_LIB),$(SS_LIB_FILES)) $(HANDOFF_BUILD)/mmp_shard/mmp_shard_SS.lib
+SDC_LIBS_mmp_top_FF := $(filter-out $(SHARD_FF_LIB),$(FF_LIB_FILES)) $(HANDOFF_BUILD)/mmp_shard/mmp_shard_FF.lib
+
+.SECONDARY:
+
+sdc_part = $(word $(1),$(subst /, ,$*))
+sdc_netlist = $(HANDOFF_BUILD)/$(1)/$(1).v
+sdc_spef = $(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef
+sdc_file = $(if $(filter plain,$(3)),$(HANDOFF_BUILD)/$(1)/sdc/$(2)_$(4).sdc,constraints/$(1)/$(2).sdc)
+
+# level, label, side, SDC, result
+define sdc_session
+( CHECK_DESIGN=$(strip $(1)) CHECK_LABEL="$(strip $(2))" CHECK_SIDE=$(strip $(3)) CHECK_SDC=$(strip $(4)) CHECK_RESULT=$(strip $(5)) \
+  CHECK_NETLIST=$(call sdc_netlist,$(strip $(1))) CHECK_LIBS='$(SDC_LIBS_$(strip $(1))_$(lastword $(strip $(2))))' \
+  CHECK_SPEF=$(call sdc_spef,$(strip $(1)),$(lastword $(strip $(2)))) \
+  sta -threads $(SDC_THREADS) -no_splash -no_init -exit scripts/sdc_check.tcl > $(basename $(strip $(5))).log 2>&1; \
+  status=$$?; cat $(strip $(5)) 2>/dev/null || tail -5 $(basename $(strip $(5))).log; exit $$status )
+endef
+
+handoff-sdc:
+	@mkdir -p $(SDC_SESSIONS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/sdc)
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/sdc/*.sdc) $(SDC_SESSIONS)/arrivals_*
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $(SDC_WRITES)
+
+# clock arrivals of the registers under the project's mode file, one corner a session
+sdc-arrivals/%:
+	@ARRIVALS_DESIGN=$(call sdc_part,1) ARRIVALS_SDC=constraints/$(call sdc_part,1)/$(call sdc_part,2).sdc \
+	  ARRIVALS_NETLIST=$(call sdc_netlist,$(call sdc_part,1)) ARRIVALS_LIBS='$(SDC_LIBS_$(call sdc_part,1)_$(call sdc_part,3))' \
+	  ARRIVALS_SPEF=$(call sdc_spef,$(call sdc_part,1),$(call sdc_part,3)) \
+	  ARRIVALS_OUT=$(SDC_SESSIONS)/arrivals_$(subst /,_,$*).txt \
+	  sta -threads $(SDC_THREADS) -no_splash -no_init -exit scripts/clock_arrivals.tcl \
+	  > $(SDC_SESSIONS)/arrivals_$(subst /,_,$*).log 2>&1 \
+	  || { tail -5 $(SDC_SESSIONS)/arrivals_$(subst /,_,$*).log; exit 1; }
+
+sdc-write/%: sdc-arrivals/%
+	@SDC_DESIGN=$(call sdc_part,1) SDC_CORNER=$(call sdc_part,3) SDC_MODE_FILE=constraints/$(call sdc_part,1)/$(call sdc_part,2).sdc \
+	  SDC_ARRIVALS=$(SDC_SESSIONS)/arrivals_$(subst /,_,$*).txt \
+	  SDC_OUT=$(call sdc_file,$(call sdc_part,1),$(call sdc_part,2),plain,$(call sdc_part,3)) tclsh scripts/plain_sdc.tcl
+
+# Every session runs whatever the others gave, and the table judges them all.
+handoff-sdc-check:
+	@mkdir -p $(SDC_SESSIONS)
+	@rm -f $(SDC_SESSIONS)/*_plain.* $(SDC_SESSIONS)/*_project.* $(SDC_TABLE)
+	@$(MAKE) --no-print-directory -k -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $(SDC_CHECKS) > $(SDC_SESSIONS)/checks.log 2>&1; \
+	  status=$$?; \
+	  python3 scripts/sdc_table.py --results $(SDC_SESSIONS) $(SDC_TABLE_ARGS) --run "$(HANDOFF_RUN)" --out $(SDC_TABLE) || status=1; \
+	  exit $$status
+
+sdc-check/%:
+	@$(call sdc_session,$(call sdc_part,1),$(call sdc_part,2) $(call sdc_part,3),$(call sdc_part,4),\
+	  $(call sdc_file,$(call sdc_part,1),$(call sdc_part,2),$(call sdc_part,4),$(call sdc_part,3)),\
+	  $(SDC_SESSIONS)/$(call sdc_part,1)_$(call sdc_part,2)_$(call sdc_part,3)_$(call sdc_part,4).txt)
+
+# The check must fail on a shard file without purge_ready's budget and on one whose SRAM derate
+# names a lib cell that does not exist, and the table on a slack 0.6 ps off and on a missing session.
+SDC_SELFTEST_FILE := $(call sdc_file,mmp_shard,func,plain,SS)
+
+handoff-sdc-selftest:
+	@mkdir -p $(SDC_SELFTEST) $(HANDOFF_SELFTEST)
+	@sed 's/ purge_ready}/}/' $(SDC_SELFTEST_FILE) > $(SDC_SELFTEST)/no_budget.sdc
+	@! cmp -s $(SDC_SELFTEST_FILE) $(SDC_SELFTEST)/no_budget.sdc
+	$(call expect_fail,$(call sdc_session,mmp_shard,func SS,plain,$(SDC_SELFTEST)/no_budget.sdc,$(SDC_SELFTEST)/no_budget.txt),\
+	  sdc_check.tcl,FAIL input purge_ready has no input delay)
+	@sed 's|\*/fakeram7_64x256|*/fakeram7_64x255|' $(SDC_SELFTEST_FILE) > $(SDC_SELFTEST)/unmatched.sdc
+	@! cmp -s $(SDC_SELFTEST_FILE) $(SDC_SELFTEST)/unmatched.sdc
+	$(call expect_fail,$(call sdc_session,mmp_shard,func SS,plain,$(SDC_SELFTEST)/unmatched.sdc,$(SDC_SELFTEST)/unmatched.txt),\
+	  sdc_check.tcl,get_lib_cells \*/fakeram7_64x255 matches nothing)
+	@rm -rf $(SDC_SELFTEST)/table && mkdir -p $(SDC_SELFTEST)/table
+	@printf '# fake\nunconstrained endpoints: 0\nsetup 10.000\nhold 20.000\nPASS func SS\n' > $(SDC_SELFTEST)/table/mmp_shard_func_SS_project.txt
+	@printf '# fake\nunconstrained endpoints: 0\nsetup 10.600\nhold 20.000\nPASS func SS\n' > $(SDC_SELFTEST)/table/mmp_shard_func_SS_plain.txt
+	$(call expect_fail,python3 scripts/sdc_table.py --results $(SDC_SELFTEST)/table --levels mmp_shard --modes func \
+	  --corners SS --out $(SDC_SELFTEST)/table/off.txt,sdc_table.py,FAIL mmp_shard func SS: setup differs by +0.600 ps)
+	$(call expect_fail,python3 scripts/sdc_table.py --results $(SDC_SELFTEST)/table --levels mmp_shard --modes func \
+	  --corners SS FF --out $(SDC_SELFTEST)/table/missing.txt,sdc_table.py,FAIL mmp_shard func FF: plain: no result)
+	@echo "handoff-sdc-selftest: the check and the table failed on every bad input as expected"
+
+endif
