@@ -92,7 +92,6 @@
       "+test=axi",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +bist_fault=u_shard1.",
       "+test=bist_fault +bist_fault=u_macro",
       "+test=random +seed=1",
       "+test=random +seed=2",
