@@ -28,7 +28,6 @@ BENCH_RUNS := \
   test=tap \
   test=bist \
   test=bist_fault,bist_fault=u_lookup.g_copy[1],bist_fault_index=61 \
-  test=bist_fault,bist_fault=u_shard1. \
   test=bist_fault,bist_fault=u_macro \
   test=random,seed=1 \
   test=random,seed=2 \
