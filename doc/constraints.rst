@@ -336,7 +336,7 @@ does not exist, and the table failing on a difference of 0.6 ps and on a
 missing session.
 
 In run 612 all 16 sessions agreed to the last digit (0.001 ps). The shard's
-shift mode leaves 6,912 scan inputs unconstrained under both files.
+shift mode leaves 6,912 endpoints unconstrained under both files alike.
 
 .. list-table:: worst slack of the delivered files, equal to the project's (ps, run 612)
    :header-rows: 1
