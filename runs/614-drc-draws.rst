@@ -67,8 +67,24 @@ draw took one window (two in one run) other than the plan's, near the cut-off
 of the weighted draw, because the plan's wire count per window was an
 estimate. Six windows stayed unchecked: (0,2), (6,4), (6,5), (6,7), (7,8) and
 (14,11), counted in columns and lines of 10 um from the lower left corner.
-Seeds 314790 and 301022, which draw these six well inside the cut-off, were
-started after this record.
+Seeds 314790 and 301022 were then chosen to draw these six well inside the
+cut-off. Both passed (75,429 and 77,360 stock markers, 0 violations), and
+their windows include all six:
+
+.. code-block:: text
+
+   build/signoff/drc-mmp_shard-seed-314790  pass  89  0  89  89
+   build/signoff/drc-mmp_shard-seed-301022  pass  89  0  62  151
+
+All 31 runs read together (the whole sign-off of run 610 and 30 further
+draws, every one passing):
+
+.. code-block:: text
+
+   layout 1ca30dbe2987 9b36edeb8368: union 441 of 441 windows
+
+Every window of the shard has now been checked by the deck at least once.
+
 
 The top was not drawn again: its 404 windows of run 610 are all that the deck
 has checked of its 2,016.
