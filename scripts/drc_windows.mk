@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON_EXE ?= python3
 DRC_LEVEL ?= mmp_shard
 DRC_RUNS ?= build/signoff/$(DRC_LEVEL) $(sort $(wildcard build/signoff/drc-$(DRC_LEVEL)-seed-*))
+DRC_JOBS ?= 8
 DRC_WINDOWS_OUT ?= build/signoff/drc_windows_$(DRC_LEVEL).txt
 DRC_SELFTEST := build/signoff/drc_windows_selftest
 
@@ -11,7 +12,7 @@ DRC_SELFTEST := build/signoff/drc_windows_selftest
 
 # the windows that the sign-off run and every further draw of one level checked, and their union
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --out $(DRC_WINDOWS_OUT)
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --jobs $(DRC_JOBS) --out $(DRC_WINDOWS_OUT)
 
 # A run folder that lost one of its window files must fail, since the report names more windows.
 drc-windows-selftest:

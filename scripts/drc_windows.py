@@ -5,6 +5,7 @@ import collections
 import glob
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -41,38 +42,45 @@ def die_of(report):
     raise Unread(f"{path}: no DIEAREA")
 
 
-def checked(folder, width, height):
-    """(column, line) of each window{N}.gds: where most of its small shapes lie, since a cut keeps whole shapes and adds a tap."""
+def place(job):
+    """(column, line) of one window file: where most of its small shapes lie, since a cut keeps whole shapes and adds a tap."""
+    path, columns, lines, step_x, step_y = job
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    xs, ys = [], []
+    for index in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            if box.width() * layout.dbu < SMALL_UM and box.height() * layout.dbu < SMALL_UM:
+                xs.append(box.center().x * layout.dbu)
+                ys.append(box.center().y * layout.dbu)
+            shapes.next()
+    if not xs:
+        return Unread(f"{path}: no shapes")
+    inside = collections.Counter()
+    for column in range(columns):
+        low, high = column * step_x - REACH_UM, (column + 1) * step_x + REACH_UM
+        across = [y for x, y in zip(xs, ys) if low <= x <= high]
+        if len(across) < SURE_SHARE * len(xs):
+            continue
+        for line in range(lines):
+            bottom, top_edge = line * step_y - REACH_UM, (line + 1) * step_y + REACH_UM
+            inside[column, line] = sum(1 for y in across if bottom <= y <= top_edge)
+    holding = [window for window, count in inside.items() if count >= SURE_SHARE * len(xs)]
+    return holding[0] if len(holding) == 1 else None
+
+
+def checked(folder, width, height, pool):
+    """(column, line) of each window{N}.gds of a run, None where it can't be placed, and the die's window count."""
     columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     step_x, step_y = width / columns, height / lines
-    found = []
     files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")), key=lambda p: int(re.findall(r"(\d+)\.gds$", p)[0]))
-    for path in files:
-        layout = db.Layout()
-        layout.read(path)
-        top = layout.top_cell()
-        xs, ys = [], []
-        for index in layout.layer_indexes():
-            shapes = top.begin_shapes_rec(index)
-            while not shapes.at_end():
-                box = shapes.shape().bbox().transformed(shapes.trans())
-                if box.width() * layout.dbu < SMALL_UM and box.height() * layout.dbu < SMALL_UM:
-                    xs.append(box.center().x * layout.dbu)
-                    ys.append(box.center().y * layout.dbu)
-                shapes.next()
-        if not xs:
-            raise Unread(f"{path}: no shapes")
-        inside = collections.Counter()
-        for column in range(columns):
-            low, high = column * step_x - REACH_UM, (column + 1) * step_x + REACH_UM
-            across = [y for x, y in zip(xs, ys) if low <= x <= high]
-            if len(across) < SURE_SHARE * len(xs):
-                continue
-            for line in range(lines):
-                bottom, top_edge = line * step_y - REACH_UM, (line + 1) * step_y + REACH_UM
-                inside[column, line] = sum(1 for y in across if bottom <= y <= top_edge)
-        holding = [window for window, count in inside.items() if count >= SURE_SHARE * len(xs)]
-        found.append(holding[0] if len(holding) == 1 else None)
+    found = pool.map(place, [(path, columns, lines, step_x, step_y) for path in files])
+    for result in found:
+        if isinstance(result, Unread):
+            raise result
     return found, columns * lines
 
 
@@ -80,7 +88,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders of one level, each holding drc/ and report.json")
     parser.add_argument("--out", help="table of windows per run")
+    parser.add_argument("--jobs", type=int, default=1, help="window files read side by side")
     args = parser.parse_args()
+    with multiprocessing.Pool(args.jobs) as pool:
+        return union_of(args, pool)
+
+
+def union_of(args, pool):
     union, total, rows, layouts, placed = set(), None, [], [], []
     try:
         for folder in args.runs:
@@ -93,7 +107,7 @@ def main():
             stated = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
             if not stated:
                 raise Unread(f"{folder}: the report does not say how many windows the deck ran on")
-            windows, count = checked(folder, *die_of(report))
+            windows, count = checked(folder, *die_of(report), pool)
             if len(windows) != int(stated.group(1)) or count != int(stated.group(2)):
                 raise Unread(f"{folder}: {len(windows)} window files of a die of {count} windows, the report says {stated.group(1)} of {stated.group(2)}")
             repeated = {window for window in windows if windows.count(window) > 1}
