@@ -42,7 +42,7 @@ handoff: top
 	cp build/mmp_top/final.v build/handoff/mmp_top/mmp_top.v
 	cp build/mmp_top/views/mmp_top.lef build/mmp_top/views/mmp_top_{SS,TT,FF}.{lib,spef} build/handoff/mmp_top/
 	$(MAKE) -f scripts/handoff.mk handoff-chains handoff-bist handoff-selftest
-	$(MAKE) -f scripts/handoff.mk handoff-sdc handoff-sdc-check handoff-sdc-selftest
+	$(MAKE) -f scripts/handoff.mk handoff-sdc handoff-sdc-check handoff-sdc-gates handoff-sdc-selftest
 
 # the bumps that the top's sign-off reads are those of its power grid
 BUMPS_CHECK = $(MAKE) -j1 -f tools/top.mk top-bumps && cmp build/mmp_top/power_sources.toml signoff/mmp_top.bumps.toml

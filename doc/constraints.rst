@@ -335,8 +335,64 @@ budget of ``purge_ready`` and on one whose SRAM derate names a lib cell that
 does not exist, and the table failing on a difference of 0.6 ps and on a
 missing session.
 
-In run 612 all 16 sessions agreed to the last digit (0.001 ps). The shard's
-shift mode leaves 6,912 endpoints unconstrained under both files alike.
+In run 612 all 16 sessions agreed to the last digit (0.001 ps).
+
+Clock gates in shift
+--------------------
+
+Each level has 32 clock gates (ICG cells) on its configuration registers.
+In shift, the case analysis on ``scan_en`` holds their ``SE`` pins at 1, and
+``sta`` then passes no clock edge through them. The registers behind the
+gates are untimed there, which leaves 6,912 endpoints of the shard and 896 of
+the top unconstrained in shift under the delivered and the project's files
+alike. The sign-off's own timing traces the clock through these gates.
+
+``handoff-sdc`` therefore also writes ``shift_gates.sdc`` for each level,
+which sets case analysis 0 on the ``SE`` pin of every clock gate. That is not
+the logic value in shift, and ``sta`` says so once for each pin (warning
+1521), but with it the clock reaches the gated registers with the gates' own
+delay. ``handoff-sdc-gates`` reads each level's shift file and then
+``shift_gates.sdc`` at SS and FF, and fails if an endpoint stays
+unconstrained, if a gate was not held by the shift file, or if the worst
+slack is negative. ``handoff-sdc-selftest`` shows it failing on a shift file
+without its clock, and the writer failing on a netlist without clock gates.
+
+.. list-table:: shift mode with the clock gates opened (ps, run 617)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - unconstrained, file alone
+     - unconstrained, gates open
+     - setup
+     - hold
+   * - mmp_shard
+     - SS
+     - 6,912
+     - 0
+     - 900.908
+     - 45.762
+   * - mmp_shard
+     - FF
+     - 6,912
+     - 0
+     - 935.278
+     - 16.053
+   * - mmp_top
+     - SS
+     - 896
+     - 0
+     - 622.465
+     - 21.860
+   * - mmp_top
+     - FF
+     - 896
+     - 0
+     - 773.517
+     - 10.811
+
+Only the shard's SS hold changes, from 46.148 to 45.762 ps, on a path from a
+gated profile register into the class lookup.
 
 .. list-table:: worst slack of the delivered files, equal to the project's (ps, run 612)
    :header-rows: 1

@@ -58,7 +58,8 @@ clean checkout.
      - ``sdc/``
      - one plain file for each sign-off mode and corner (``func_SS.sdc``, ``func_FF.sdc``,
        ``shift_SS.sdc`` and so on for ``capture`` and ``bist``), written from the project's
-       constraints on the routed layout
+       constraints on the routed layout, and ``shift_gates.sdc``, read after a shift file by a
+       timer that passes no clock edge through a clock gate held open by ``SE``
 
 Constraints
 ~~~~~~~~~~~
@@ -120,6 +121,13 @@ The pins are chosen in OpenSTA on the delivered netlist and SPEF, where the SRAM
 count among the registers. The sign-off reads the DEF in OpenROAD, where ``at_mean_arrival``
 leaves macros out, so its reference can be another register near the mean. Each delivered file
 is timed against the project's constraints at its corner (:doc:`constraints`, Delivered files).
+
+In shift, OpenSTA passes no clock edge through the 32 clock gates of each level, because the
+case analysis holds their ``SE`` pins at 1, and leaves the registers behind them untimed (6,912
+endpoints of the shard and 896 of the top). Read ``shift_gates.sdc`` after the shift file in such
+a timer. It sets ``SE`` to 0 on each gate so that the clock is traced through it, and OpenSTA then
+warns once a pin that the propagated value is 1. With it no endpoint is unconstrained and every
+slack is positive (:doc:`constraints`, Clock gates in shift).
 
 The chain map (every cell of the 16 chains in shift order, with clock, place and hop, the lockup
 latches and the cells off the chains) is written by ``make handoff`` to ``build/handoff/chains``

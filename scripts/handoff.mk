@@ -110,11 +110,11 @@ SDC_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
   $(foreach side,$(SDC_SIDES),sdc-check/$(level)/$(mode)/$(corner)/$(side)))))
 SDC_TABLE_ARGS = --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(SDC_CORNERS) --tolerance $(SDC_TOLERANCE)
 
-.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest handoff-sdc-gates
 
 ifndef HANDOFF_SDC_FLOW
 
-handoff-sdc handoff-sdc-check handoff-sdc-selftest:
+handoff-sdc handoff-sdc-check handoff-sdc-selftest handoff-sdc-gates:
 	@$(MAKE) --no-print-directory -j $(SDC_JOBS) -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $@
 
 else
@@ -146,6 +146,8 @@ handoff-sdc:
 	@mkdir -p $(SDC_SESSIONS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/sdc)
 	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/sdc/*.sdc) $(SDC_SESSIONS)/arrivals_*
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $(SDC_WRITES)
+	@$(foreach level,$(HANDOFF_LEVELS),python3 scripts/shift_gates.py --netlist $(call sdc_netlist,$(level)) \
+	  --out $(HANDOFF_BUILD)/$(level)/sdc/shift_gates.sdc &&) true
 
 # clock arrivals of the registers under the project's mode file, one corner a session
 sdc-arrivals/%:
@@ -176,6 +178,35 @@ sdc-check/%:
 	  $(call sdc_file,$(call sdc_part,1),$(call sdc_part,2),$(call sdc_part,4),$(call sdc_part,3)),\
 	  $(SDC_SESSIONS)/$(call sdc_part,1)_$(call sdc_part,2)_$(call sdc_part,3)_$(call sdc_part,4).txt)
 
+# OpenSTA passes no edge through a clock gate whose SE the shift file holds at 1, so the registers
+# behind the gates are untimed in shift there. Each level and corner is timed again with the gates
+# opened by shift_gates.sdc, and must leave no endpoint unconstrained and no negative slack.
+SDC_GATES := $(HANDOFF_BUILD)/sdc_gates.txt
+SDC_GATE_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(SDC_CORNERS),sdc-gates/$(level)/$(corner)))
+
+# level, corner, shift file, gates file, result
+define gates_session
+( CHECK_DESIGN=$(strip $(1)) CHECK_LABEL="shift $(strip $(2))" CHECK_SDC=$(strip $(3)) CHECK_GATES=$(strip $(4)) \
+  CHECK_RESULT=$(strip $(5)) CHECK_NETLIST=$(call sdc_netlist,$(strip $(1))) CHECK_LIBS='$(SDC_LIBS_$(strip $(1))_$(strip $(2)))' \
+  CHECK_SPEF=$(call sdc_spef,$(strip $(1)),$(strip $(2))) \
+  sta -threads $(SDC_THREADS) -no_splash -no_init -exit scripts/shift_gates.tcl > $(basename $(strip $(5))).log 2>&1; \
+  status=$$?; cat $(strip $(5)) 2>/dev/null || tail -5 $(basename $(strip $(5))).log; exit $$status )
+endef
+
+handoff-sdc-gates:
+	@rm -f $(SDC_SESSIONS)/*_gates.* $(SDC_GATES)
+	@$(MAKE) --no-print-directory -k -f scripts/handoff.mk HANDOFF_SDC_FLOW=1 $(SDC_GATE_CHECKS) > $(SDC_SESSIONS)/gates.log 2>&1; \
+	  status=$$?; \
+	  for check in $(SDC_GATE_CHECKS); do \
+	    file=$(SDC_SESSIONS)/$$(echo $${check#sdc-gates/} | tr / _)_gates.txt; \
+	    cat $$file >> $(SDC_GATES) 2>/dev/null || { echo "FAIL $$check: no result" >> $(SDC_GATES); status=1; }; \
+	  done; \
+	  cat $(SDC_GATES); exit $$status
+
+sdc-gates/%:
+	@$(call gates_session,$(call sdc_part,1),$(call sdc_part,2),$(call sdc_file,$(call sdc_part,1),shift,plain,$(call sdc_part,2)),\
+	  $(HANDOFF_BUILD)/$(call sdc_part,1)/sdc/shift_gates.sdc,$(SDC_SESSIONS)/$(call sdc_part,1)_$(call sdc_part,2)_gates.txt)
+
 # The check must fail on a shard file without purge_ready's budget and on one whose SRAM derate
 # names a lib cell that does not exist, and the table on a slack 0.6 ps off and on a missing session.
 SDC_SELFTEST_FILE := $(call sdc_file,mmp_shard,func,plain,SS)
@@ -197,6 +228,13 @@ handoff-sdc-selftest:
 	  --corners SS --out $(SDC_SELFTEST)/table/off.txt,sdc_table.py,FAIL mmp_shard func SS: setup differs by +0.600 ps)
 	$(call expect_fail,python3 scripts/sdc_table.py --results $(SDC_SELFTEST)/table --levels mmp_shard --modes func \
 	  --corners SS FF --out $(SDC_SELFTEST)/table/missing.txt,sdc_table.py,FAIL mmp_shard func FF: plain: no result)
+	@sed '/^create_clock/d' $(call sdc_file,mmp_shard,shift,plain,SS) > $(SDC_SELFTEST)/no_clock.sdc
+	@! cmp -s $(call sdc_file,mmp_shard,shift,plain,SS) $(SDC_SELFTEST)/no_clock.sdc
+	$(call expect_fail,$(call gates_session,mmp_shard,SS,$(SDC_SELFTEST)/no_clock.sdc,$(HANDOFF_BUILD)/mmp_shard/sdc/shift_gates.sdc,\
+	  $(SDC_SELFTEST)/no_clock.txt),shift_gates.tcl,endpoints stay unconstrained with the gates open)
+	@grep -v 'ICGx' $(call sdc_netlist,mmp_shard) > $(SDC_SELFTEST)/no_gates.v
+	$(call expect_fail,python3 scripts/shift_gates.py --netlist $(SDC_SELFTEST)/no_gates.v --out $(SDC_SELFTEST)/no_gates.sdc,\
+	  shift_gates.py,no ICGx\* cell)
 	@echo "handoff-sdc-selftest: the check and the table failed on every bad input as expected"
 
 endif

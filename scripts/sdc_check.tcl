@@ -3,45 +3,10 @@ set side $::env(CHECK_SIDE)
 set sdc $::env(CHECK_SDC)
 set result $::env(CHECK_RESULT)
 
-set lines [list "# $design $::env(CHECK_LABEL) $side $sdc"]
-set failures 0
-proc line {text} {
-  lappend ::lines $text
-  puts $text
-}
-proc failure {text} {
-  line "FAIL $text"
-  incr ::failures
-}
-proc finish {} {
-  if {!$::failures} {
-    line "PASS $::env(CHECK_LABEL) $::side"
-  }
-  set channel [open $::result w]
-  puts $channel [join $::lines \n]
-  close $channel
-  exit [expr {$::failures > 0}]
-}
-
-file delete $result
-foreach file [concat $::env(CHECK_LIBS) $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $sdc] {
-  if {![file readable $file]} {
-    failure "missing input: $file"
-  }
-}
-if {$failures} {
-  finish
-}
-
-# one corner in the session
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(CHECK_NETLIST)
-if {![link_design $design]} {
-  failure "$design does not link from $::env(CHECK_NETLIST)"
-  finish
-}
+set heading "# $design $::env(CHECK_LABEL) $side $sdc"
+set passed "$::env(CHECK_LABEL) $side"
+set inputs [list $sdc]
+source [file join [file dirname [info script]] check_session.tcl]
 if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
   failure "$::env(CHECK_SPEF) is not read: $message"
   finish
@@ -51,10 +16,6 @@ if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
 # file is read with nothing before or after it.
 if {$side eq "project"} {
   set ::clock_tree_built 1
-}
-# with_output_to_variable runs its body in a scope of its own and swallows its errors
-proc read_constraints {file} {
-  set ::read_failed [catch {read_sdc $file} ::read_message]
 }
 with_output_to_variable said [list read_constraints $sdc]
 if {$::read_failed} {
@@ -136,8 +97,8 @@ if {[dict exists $missing "output ports missing set_output_delay"]} {
     failure "output $name has no output delay"
   }
 }
-# Unconstrained endpoints are a property of the mode as much as of the file (the shard's shift mode
-# stops the clock of some scan flops), so the table holds their count to the project's.
+# Unconstrained endpoints are a property of the mode as much as of the file (in shift the timer
+# passes no edge through a clock gate whose SE is held at 1), so the table holds their count to the project's.
 set unconstrained {}
 if {[dict exists $missing "unconstrained endpoints"]} {
   set unconstrained [dict get $missing "unconstrained endpoints"]
