@@ -8,11 +8,19 @@ DRC_JOBS ?= 8
 DRC_WINDOWS_OUT ?= build/signoff/drc_windows_$(DRC_LEVEL).txt
 DRC_SELFTEST := build/signoff/drc_windows_selftest
 
-.PHONY: drc-windows drc-windows-selftest
+.PHONY: drc-windows drc-windows-selftest drc-map
 
 # the windows that the sign-off run and every further draw of one level checked, and their union
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --jobs $(DRC_JOBS) --out $(DRC_WINDOWS_OUT)
+
+# the checked windows over the die, with the level's blocks and macros outlined
+DRC_MAP ?= build/signoff/drc_map_$(DRC_LEVEL).png
+DRC_MAP_DEF ?= build/$(DRC_LEVEL)/final.def
+DRC_MAP_LEFS ?= build/mmp_shard/views/mmp_shard.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
+
+drc-map:
+	$(PYTHON_EXE) scripts/drc_map.py --windows $(DRC_WINDOWS_OUT) --def $(DRC_MAP_DEF) --lef $(DRC_MAP_LEFS) --block mmp_shard --out $(DRC_MAP)
 
 # A run folder that lost one of its window files must fail, since the report names more windows.
 drc-windows-selftest:
