@@ -93,7 +93,11 @@ First review
        takes ``scan_en`` alone, and the flow's constraints leave both free.
      - Four-state simulation with TCK stopped, passes (run 301);
        ``check_setup`` in shift and capture (sign-off ``constrained``),
-       passes in the early runs of both levels.
+       passes in the early runs of both levels. OpenSTA still passes no edge
+       through a gate in shift, where ``scan_en`` holds ``SE`` at 1; the
+       hand-off's ``shift_gates.sdc`` opens the gates there, and
+       ``handoff-sdc-gates`` leaves no endpoint unconstrained, passes (run
+       617).
    * - L5
      - BIST started during full-rate traffic lost counter writes, tripped
        makers on March data and purged them on the live link.
