@@ -27,3 +27,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 610-clean-signoff,mmp_top,signoff,0.0012,0.0000,0.0056,0,0,8553.6,48289,60014,4651d66,2026-12-23
 615-release-1.1,mmp_shard,release,0.0170,0.0000,0.0155,0,0,15885.8,93838,112341,09417f9,2026-12-23
 615-release-1.1,mmp_top,release,0.0012,0.0000,0.0056,0,0,8553.6,48289,60014,a562076,2026-12-23
+618-release-1.1-shift-gates,mmp_shard,release,0.0170,0.0000,0.0155,0,0,15885.8,93838,112341,00c477c,2026-12-24
+618-release-1.1-shift-gates,mmp_top,release,0.0012,0.0000,0.0056,0,0,8553.6,48289,60014,00c477c,2026-12-24
