@@ -85,6 +85,8 @@ RUN_STEP = @mkdir -p $(dir $(3)); start=$$(date +%s); $(1); status=$$?; \
 # what CI runs: the function checks beside the flow, and each check of a laid-out level as soon
 # as its level is built
 CI_TIMES := build/ci_times.txt
+# steps off the critical path run at a lower priority, so that the flows keep their cores
+CI_BACKGROUND := nice -n 10
 CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-bumps \
             ci-equivalence ci-fourstate
 .PHONY: ci-shard ci-top $(CI_STEPS)
@@ -95,7 +97,7 @@ ci:
 	@$(MAKE) -k -j 12 $(CI_STEPS); status=$$?; sort -k4 $(CI_TIMES); exit $$status
 
 ci-function:
-	$(call RUN_STEP,$(MAKE) -j1 function,function,$(CI_TIMES))
+	$(call RUN_STEP,$(CI_BACKGROUND) $(MAKE) -j1 function,function,$(CI_TIMES))
 
 ci-shard:
 	$(call RUN_STEP,$(MAKE) -j1 -f tools/flow.mk final,flow-shard,$(CI_TIMES))
@@ -104,10 +106,10 @@ ci-top: ci-shard
 	$(call RUN_STEP,$(MAKE) -j1 -f tools/top.mk top-route top-gds,flow-top,$(CI_TIMES))
 
 ci-routed-shard: ci-shard
-	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard,routed-shard,$(CI_TIMES))
+	$(call RUN_STEP,$(CI_BACKGROUND) $(SIGNOFF) run signoff/mmp_shard.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_shard,routed-shard,$(CI_TIMES))
 
 ci-early-shard: ci-shard
-	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def --out build/signoff/early_mmp_shard,early-shard,$(CI_TIMES))
+	$(call RUN_STEP,$(CI_BACKGROUND) $(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def --out build/signoff/early_mmp_shard,early-shard,$(CI_TIMES))
 
 ci-routed-top: ci-top
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml --only $(ROUTED_CHECKS) -j 4 --out build/signoff/routed_mmp_top,routed-top,$(CI_TIMES))
