@@ -32,10 +32,11 @@ export CORE_UTILIZATION LINK_PIN_SPAN CORE_WIDTH CORE_HEIGHT SCAN_FLOP PLAIN_FLO
 export TAP_CELL TAP_DISTANCE MACRO_HALO MACRO_CHANNEL BANK_PAIR_GAP BANK_ROW_NORTH BANK_ROW_MIDDLE BANK_ROW_SOUTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PLACE_DENSITY
 export CLOCK_PORT CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ARGS SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_OFFSET SRAM_CLOCK_LEVELS_UP
-export HOLD_CELLS HOLD_SLACK_MARGIN MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
+export HOLD_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export POST_GLOBAL_PLACE_TCL ROUTED_REPAIR_TCL
+export SPARE_PREFIX SPARE_PITCH SPARE_REACH SPARE_STEP SPARE_CELLS SPARE_FLOPS SPARE_TIE_LOW SPARE_TIE_FANOUT
 
-LAYOUT_STAGES := floorplan macros pins taps pdn scan global_place resize detail_place repair cts grt drt fill final
+LAYOUT_STAGES := floorplan macros pins taps pdn scan global_place spares resize detail_place repair cts grt drt fill final
 SDC_SOURCES := $(wildcard constraints/$(DESIGN)/*.sdc)
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -55,7 +56,7 @@ $(STAMPS)/synth.sum: FORCE
 
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	$(GATESYN) tools/synth.tcl 2>&1 | tee $(LOGS)/synth.log
+	SDC_FILE=$(SYNTH_SDC_FILE) $(GATESYN) tools/synth.tcl 2>&1 | tee $(LOGS)/synth.log
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -67,7 +68,8 @@ previous_taps := $(BUILD)/pins.odb
 previous_pdn := $(BUILD)/taps.odb
 previous_scan := $(BUILD)/pdn.odb
 previous_global_place := $(BUILD)/scan.odb
-previous_resize := $(BUILD)/global_place.odb
+previous_spares := $(BUILD)/global_place.odb
+previous_resize := $(BUILD)/spares.odb
 previous_detail_place := $(BUILD)/resize.odb
 previous_repair := $(BUILD)/detail_place.odb
 previous_cts := $(BUILD)/repair.odb
@@ -79,6 +81,7 @@ previous_final := $(BUILD)/fill.odb
 # what a stage reads besides its script, the configuration, the constraints and the settings
 inputs_global_place := $(POST_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_INPUTS)
 inputs_drt := $(ROUTED_REPAIR_TCL)
+inputs_spares := flow/spares.tcl
 settings_cts := CTS_ARGS
 
 define layout_stage

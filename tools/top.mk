@@ -1,4 +1,4 @@
-TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place resize detail_place repair \
+TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place spares resize detail_place repair \
                      cts grt drt fill final
 TOP_TARGETS := top-synth top-place top-route top-gds top-bumps top-picture top-clock-report \
                top-clock-report-selftest top-slack top-views top-views-compare top-views-selftest top-clean \
@@ -46,7 +46,8 @@ TOP_SETTINGS := DESIGN BUILD PLATFORM_DIR THREADS SYNTH_DIR SDC_FILE RTL_FILES R
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_SETTINGS \
                 SHARD_SS_LIB SHARD_FF_LIB CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ARGS \
                 TRUNK_BUFFER TAP_BUFFER BALANCE_BUFFER PORT_BUFFER SRAM_CLOCK_BUFFER CLOCK_PIN_OFFSET CLOCK_OFFSET_LIMIT \
-                HOLD_CELLS HOLD_SLACK_MARGIN ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS ROUTED_REPAIR_TCL
+                HOLD_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN GRT_HOLD_SLACK_MARGIN ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS ROUTED_REPAIR_TCL \
+                SPARE_PREFIX SPARE_PITCH SPARE_REACH SPARE_STEP SPARE_CELLS SPARE_FLOPS SPARE_TIE_LOW SPARE_TIE_FANOUT
 export $(TOP_SETTINGS) MAX_HOLD_BUFFER_PCT MAX_SLVT_PCT
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -64,12 +65,16 @@ define stamp
 endef
 
 # synthesis by the shard's script, the shards being library cells from their abstract
+SYNTH_SS_LIB_FILES := $(filter-out $(SHARD_SS_LIB),$(SS_LIB_FILES)) $(SYNTH_SHARD_SS_LIB)
+SYNTH_MACRO_LEFS := $(filter-out $(SHARD_LEF),$(MACRO_LEFS)) $(SYNTH_SHARD_LEF)
+
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,tools/synth.tcl $(TOP_CONFIG) $(RTL_FILES) $(SDC_SOURCES) $(SS_LIB_FILES) $(MACRO_LEFS),$(call settings,RTL_FILES RTL_PARAMETERS DONT_USE_CELLS SS_LIB_FILES SDC_FILE))
+	$(call stamp,tools/synth.tcl $(TOP_CONFIG) $(RTL_FILES) $(SDC_SOURCES) $(SYNTH_SS_LIB_FILES) $(SYNTH_MACRO_LEFS),$(call settings,RTL_FILES RTL_PARAMETERS DONT_USE_CELLS SYNTH_SS_LIB_FILES SDC_FILE))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	$(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	SS_LIB_FILES='$(SYNTH_SS_LIB_FILES)' MACRO_LEFS='$(SYNTH_MACRO_LEFS)' $(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/synth.log; exit 1; }
 
 top-synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -82,7 +87,8 @@ previous_taps := $(BUILD)/pins.odb
 previous_pdn := $(BUILD)/taps.odb
 previous_scan := $(BUILD)/pdn.odb
 previous_global_place := $(BUILD)/scan.odb
-previous_resize := $(BUILD)/global_place.odb
+previous_spares := $(BUILD)/global_place.odb
+previous_resize := $(BUILD)/spares.odb
 previous_detail_place := $(BUILD)/resize.odb
 previous_repair := $(BUILD)/detail_place.odb
 previous_cts := $(BUILD)/repair.odb
@@ -97,6 +103,7 @@ previous_final := $(BUILD)/fill.odb
 SHARD_VIEWS_READ := $(SHARD_SS_LIB) $(SHARD_FF_LIB)
 inputs_global_place := flow/scan/chains.tcl flow/scan/stitch_top.tcl $(SHARD_VIEWS_READ)
 $(foreach stage,resize detail_place repair cts grt fill final,$(eval inputs_$(stage) := $(SHARD_VIEWS_READ)))
+inputs_spares := flow/spares.tcl $(SHARD_VIEWS_READ)
 inputs_drt := $(SHARD_VIEWS_READ) $(ROUTED_REPAIR_TCL)
 
 define layout_stage
