@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 LEVELS := mmp_shard mmp_top
 
 .PHONY: all ci shard top early routed bumps handoff check-floorplan selftests equivalence \
-        fourstate function model unit clean signoff signoff-checks
+        fourstate function model unit clean signoff signoff-checks release-base
 
 all: top
 
@@ -15,8 +15,26 @@ include scripts/handoff.mk
 shard:
 	$(MAKE) -f tools/flow.mk final
 
-top: shard
+top: shard release-base-shard
 	$(MAKE) -f tools/top.mk top-route top-gds
+
+# Release 1.1 (run 618), rebuilt by its own commit's make in a worktree: the start of each level's
+# [frozen] check. Its routed DEFs must carry run 610's checksums.
+RELEASE_BASE_COMMIT := 00c477c
+RELEASE_BASE := build/release-1.1
+# The top synthesizes against release 1.1's shard views, so its shard is built first.
+.PHONY: release-base-shard release-base-worktree
+release-base-worktree:
+	@if [ ! -e $(RELEASE_BASE)/.git ]; then git worktree prune; git worktree add --detach $(RELEASE_BASE) $(RELEASE_BASE_COMMIT); fi
+	test "$$(git -C $(RELEASE_BASE) rev-parse --short=7 HEAD)" = $(RELEASE_BASE_COMMIT)
+
+release-base-shard: release-base-worktree
+	$(MAKE) -C $(RELEASE_BASE) shard
+	cd $(RELEASE_BASE) && md5sum -c $(CURDIR)/flow/release-1.1.md5 --ignore-missing | grep mmp_shard
+
+release-base: release-base-shard
+	$(MAKE) -C $(RELEASE_BASE) top
+	cd $(RELEASE_BASE) && md5sum -c $(CURDIR)/flow/release-1.1.md5
 
 # constraints and taps of each placed level, before routing
 early: top
@@ -53,9 +71,17 @@ check-floorplan: top
 	$(MAKE) -f scripts/check_floorplan.mk check-floorplan
 
 # each own check is seen to fail on a bad input
-selftests:
+selftests: margins-selftest
 	$(MAKE) -f scripts/check_floorplan.mk check-floorplan-selftest check-floorplan-routed-selftest
 	$(MAKE) -f scripts/check_chains.mk check-chains-selftest
+
+# a top at release 1.1's slack must miss the setup margin
+.PHONY: margins-selftest
+margins-selftest:
+	@mkdir -p build
+	@! python3 scripts/margins.py tests/cases/margins_short.json > build/margins_selftest.txt
+	@grep '^FAIL mmp_top: setup in func at SS is +1.2 ps' build/margins_selftest.txt
+	@echo "margins-selftest: a setup slack of 1.2 ps failed as expected"
 
 # testbench, coverage and mutants at both levels, from the sources alone
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -89,7 +115,7 @@ CI_TIMES := build/ci_times.txt
 CI_BACKGROUND := nice -n 10
 CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-bumps \
             ci-equivalence ci-fourstate
-.PHONY: ci-shard ci-top $(CI_STEPS)
+.PHONY: ci-shard ci-release-shard ci-top $(CI_STEPS)
 
 ci:
 	@mkdir -p build; rm -f $(CI_TIMES)
@@ -102,7 +128,10 @@ ci-function:
 ci-shard:
 	$(call RUN_STEP,$(MAKE) -j1 -f tools/flow.mk final,flow-shard,$(CI_TIMES))
 
-ci-top: ci-shard
+ci-release-shard:
+	$(call RUN_STEP,$(MAKE) -j1 release-base-shard,release-shard,$(CI_TIMES))
+
+ci-top: ci-shard ci-release-shard
 	$(call RUN_STEP,$(MAKE) -j1 -f tools/top.mk top-route top-gds,flow-top,$(CI_TIMES))
 
 ci-routed-shard: ci-shard
@@ -140,11 +169,12 @@ SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS ?=
 POWER_CHECKS := power,ir
 SIGNOFF_STEPS := signoff-shard signoff-top signoff-shard-bist signoff-top-bist signoff-bumps \
-                 signoff-equivalence signoff-fourstate signoff-final-checks signoff-flat-timing
+                 signoff-equivalence signoff-fourstate signoff-final-checks signoff-flat-timing signoff-margins
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff:
 	$(MAKE) clean
+	$(MAKE) release-base
 	$(MAKE) top handoff
 	$(MAKE) signoff-checks
 
@@ -157,6 +187,10 @@ signoff-shard:
 
 signoff-top: signoff-shard
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/mmp_top,top,$(SIGNOFF_TIMES))
+
+# the project's margins over the specification's bars, on both whole runs' slack figures
+signoff-margins: signoff-top
+	$(call RUN_STEP,python3 scripts/margins.py $(SIGNOFF_RUNS)/mmp_shard/report.json $(SIGNOFF_RUNS)/mmp_top/report.json,margins,$(SIGNOFF_TIMES))
 
 signoff-shard-bist:
 	$(call RUN_STEP,$(SIGNOFF) run signoff/mmp_shard-bist.toml --only $(POWER_CHECKS) -j 2 --out $(SIGNOFF_RUNS)/mmp_shard-bist,shard-bist,$(SIGNOFF_TIMES))

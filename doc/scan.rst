@@ -122,6 +122,8 @@ Cells off the chains
      - they hold the test set-up, which must not change while the chains shift
    * - ``u_core_reset_sync`` and ``u_axi_reset_sync`` stages
      - asynchronous reset stages; no ASAP7 scan flop has an asynchronous reset
+   * - spare flops (names beginning ``spare_``) with the clock pin on a tie net
+     - spare cells for metal-only ECOs, added after the chains are stitched
 
 The chain map lists each of them with its reason. Any other flop that is on no chain fails the
 check.
@@ -201,7 +203,7 @@ chain for the shift bench. Hops are Manhattan distances between cell centres.
    * - a ``scan_in`` port that reaches no scan flop, a fork or loop, a ``scan_out`` port not driven
        by a complete chain, or a chain that enters the wrong shard pin
      -
-   * - a flop on no chain without a reason listed above
+   * - a flop on no chain without a reason listed above, or a spare flop on a chain
      -
    * - an input it can't read
      -

@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(LO|HI)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SYNC_FIRST_STAGE = r"(^|\.)u_\w*sync\.stage1\b"
@@ -219,6 +220,11 @@ class Level:
     def clock_of(self, inst):
         return self.clock(self.input_net(inst, "CLK"))
 
+    def clock_tied(self, inst):
+        net = self.input_net(inst, "CLK")
+        driver = self.driver(net) if net is not None else None
+        return driver is not None and driver[0] != "PIN" and bool(TIE.match(self.master(driver[0])))
+
 
 class Chains:
     def __init__(self, args):
@@ -261,7 +267,11 @@ class Chains:
             if not SEQUENTIAL.match(master) or inst in self.on_chain[area]:
                 continue
             clock = level.clock_of(inst)
-            if clock in OFF_CHAIN_CLOCKS:
+            if clean(inst).startswith(self.args.spare_prefix):
+                reason = "spare cell for metal-only ECOs, clock pin tied" if level.clock_tied(inst) else None
+                if reason is None:
+                    self.fault(f"{area}: spare {clean(inst)} ({master}) is on no chain and its clock pin is not tied")
+            elif clock in OFF_CHAIN_CLOCKS:
                 reason = OFF_CHAIN_CLOCKS[clock]
             elif re.search(self.args.reset_sync, clean(inst)) and not SCAN_FLOP.match(master):
                 reason = "asynchronous reset synchronizer stage, no scan cell has an asynchronous reset"
@@ -278,10 +288,12 @@ def hops_of(cells):
 
 
 def check_chain(chains, number, cells, args):
-    """Lockups at every clock change and partition junction, and the end of every segment."""
+    """Lockups at every clock change and partition junction, the end of every segment, and no spares."""
     previous = None
     latch = None
     for cell in cells:
+        if clean(cell["name"]).startswith(args.spare_prefix):
+            chains.fault(f"chain {number}: spare {clean(cell['name'])} is on the chain")
         if cell["kind"] == "latch":
             if previous is not None and cell["clock"] != previous["clock"]:
                 chains.fault(f"chain {number}: lockup {clean(cell['name'])} on {cell['clock']} "
@@ -325,6 +337,7 @@ def main():
     parser.add_argument("--balance", type=float, default=BALANCE_PCT)
     parser.add_argument("--sync-first-stage", default=SYNC_FIRST_STAGE)
     parser.add_argument("--reset-sync", default=RESET_SYNC)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells for metal-only ECOs")
     args = parser.parse_args()
     args.top_def = args.shard_def is not None
 

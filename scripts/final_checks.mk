@@ -4,7 +4,7 @@ SHELL := /bin/bash
 FINAL_BUILD := build/final_checks
 SHARD_FINAL_DEF ?= build/mmp_shard/final.def
 TOP_FINAL_DEF ?= build/mmp_top/final.def
-FINAL_PARTS := final-chains final-floorplan final-shift-sim final-cell-reports
+FINAL_PARTS := final-chains final-floorplan final-shift-sim final-cell-reports final-spares
 FINAL_SELFTESTS := $(addsuffix -selftest,$(FINAL_PARTS))
 SUBMAKE := $(MAKE) --no-print-directory
 
@@ -51,3 +51,11 @@ final-floorplan-selftest:
 
 final-shift-sim final-shift-sim-selftest final-cell-reports final-cell-reports-selftest:
 	@$(SUBMAKE) -f tools/scan.mk $@ FINAL_BUILD=$(FINAL_BUILD)
+
+# spare clusters of both routed levels: kinds, area, reach and ties
+final-spares:
+	@$(SUBMAKE) -f scripts/spares.mk spare-report spare-picture SHARD_SPARE_DEF=$(SHARD_FINAL_DEF) TOP_SPARE_DEF=$(TOP_FINAL_DEF) \
+	  SPARE_OUT=$(FINAL_BUILD)/spares
+
+final-spares-selftest:
+	@$(SUBMAKE) -f scripts/spares.mk spare-report-selftest SPARE_OUT=$(FINAL_BUILD)/spares

@@ -244,7 +244,9 @@ dict for {group sides} $figures {
     [ps $hold_worst] [ps $hold_total] $hold_ends]
 }
 
-# checks, with the worst paths of each group for reading
+# Checks, with the worst paths of each group for reading. The bars are the project's margins over
+# the specification's zero, held in every mode and at both corners.
+set margins {setup 10 hold 5}
 set paths $::env(FLAT_PATHS)
 file delete $paths
 dict for {group sides} $figures {
@@ -254,7 +256,8 @@ dict for {group sides} $figures {
       check 0 "$name on $group paths: none is constrained"
       continue
     }
-    check [expr {$worst >= 0}] [format "%s on %s paths: worst %.1f ps, total %.1f ps" $name $group $worst $total]
+    set margin [dict get $margins $name]
+    check [expr {$worst >= $margin}] [format "%s on %s paths: worst %.1f ps (at least %s ps), total %.1f ps" $name $group $worst $margin $total]
     if {$group ne "all"} {
       report_checks -path_delay $side {*}[dict get $selections $group] -fields {slew cap} -digits 1 >> $paths
     }

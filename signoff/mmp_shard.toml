@@ -89,3 +89,9 @@ reason = "lockup latches between the last flop of each scan segment and scan_out
 what = "unread_input"
 names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
 reason = "configuration addresses are byte addresses of 32-bit words, so bits 1:0 select nothing"
+
+# Release 1.2 keeps release 1.1's outline, ports and pin shapes, so the integrator's floorplan and
+# abstract hold. The start is release 1.1's routed layout, rebuilt from its commit by make release-base.
+[frozen]
+start = "build/release-1.1/build/mmp_shard/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]

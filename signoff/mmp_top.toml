@@ -154,3 +154,9 @@ reason = "scan lockup latches, at each change of clock branch along a chain and 
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "AXI4-Lite protection attributes carry no meaning for this slave"
+
+# Release 1.2 keeps release 1.1's outline, ports and pin shapes, so the integrator's floorplan and
+# abstract hold. The start is release 1.1's routed layout, rebuilt from its commit by make release-base.
+[frozen]
+start = "build/release-1.1/build/mmp_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -7,7 +7,9 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 
 RTL_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/shard/*.sv))
 RTL_PARAMETERS ?=
-SDC_FILE := constraints/$(DESIGN)/flow.sdc
+# Synthesis reads the flow's constraints, the layout stages those with the port groups held too.
+SYNTH_SDC_FILE := constraints/$(DESIGN)/flow.sdc
+SDC_FILE := constraints/$(DESIGN)/layout.sdc
 VIEWS_SDC_FILE := constraints/$(DESIGN)/views.sdc
 
 # libraries, one set for each threshold voltage
@@ -86,7 +88,24 @@ SRAM_CLOCK_LEVELS_UP := 2
 HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 HOLD_SLACK_MARGIN := 10
 
+# setup slack that the routed repair aims for, the project's margin over the specification's bar
+SETUP_SLACK_MARGIN := 10
+
 # Fill and stream. Decap cells placed after routing can break spacing to the wires, and each
 # threshold voltage needs fillers of its own implant.
 FILL_CELLS := $(foreach vt,$(VT_ORDER),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 GDS_ALLOW_EMPTY := fake.*
+
+# Spare cells for metal-only ECOs, in clusters after scan stitching. The mix follows the shard's
+# own: inverters and AND-OR gates lead, and every register is SDFHx1 without a reset.
+SPARE_PREFIX := spare_
+SPARE_PITCH := 33.3
+SPARE_REACH := 25
+SPARE_STEP := 2
+SPARE_CELLS := INVx2_ASAP7_75t_R 8 BUFx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 \
+               AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 \
+               AO21x1_ASAP7_75t_R 3 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 \
+               SDFHx1_ASAP7_75t_R 4 TIEHIx1_ASAP7_75t_R 1
+SPARE_FLOPS := ^(SDF|DFF)
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+SPARE_TIE_FANOUT := 12

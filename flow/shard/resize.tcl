@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage global_place
+open_stage spares
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement

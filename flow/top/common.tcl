@@ -60,9 +60,12 @@ proc follow_clock_tree {} {
 }
 
 # The platform bars the HB delay cells along with every *xp* cell. Only hold repair may use them.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+  }
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $margin
   set_dont_use $::env(HOLD_CELLS)
 }
 

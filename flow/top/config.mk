@@ -16,6 +16,13 @@ SHARD_SS_LIB := $(SHARD_VIEWS)/mmp_shard_SS.lib
 SHARD_FF_LIB := $(SHARD_VIEWS)/mmp_shard_FF.lib
 SHARD_TT_LIB := $(SHARD_VIEWS)/mmp_shard_TT.lib
 
+# Synthesis reads the shard's views of release 1.1 (make release-base), whose pins and function
+# the shard keeps. The top's netlist, and the spine's congestion that follows from its placement,
+# then do not change with each rebuild of the shard. The stages time against the shard's own views.
+RELEASE_SHARD_VIEWS := build/release-1.1/build/mmp_shard/views
+SYNTH_SHARD_SS_LIB := $(RELEASE_SHARD_VIEWS)/mmp_shard_SS.lib
+SYNTH_SHARD_LEF := $(RELEASE_SHARD_VIEWS)/mmp_shard.lef
+
 # libraries, first threshold first
 VT_ORDER := RVT LVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
@@ -101,9 +108,13 @@ CLOCK_PIN_OFFSET := 3.0
 MAX_HOLD_BUFFER_PCT := 7
 MAX_SLVT_PCT := 28
 
-# hold repair, at FF
+# Hold repair at FF, and the setup slack that the repairs aim for. A setup margin of 15 ps, and
+# hold at the global routes only where it missed by over 35 ps, left the routed top 22 ps short
+# of the flow's constraints against 3 ps with these (run 621).
 HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 HOLD_SLACK_MARGIN := 10
+SETUP_SLACK_MARGIN := 0
+GRT_HOLD_SLACK_MARGIN := 10
 
 # routing
 MIN_ROUTING_LAYER := M2
@@ -116,3 +127,18 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # fill, in each threshold's implant; decap cells placed after routing can break spacing to the wires
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Spare cells for metal-only ECOs, in clusters after scan stitching, in the spine, the channels
+# and the edge strips. Buffers lead the top's mix; its registers are SDFHx1 on clk and aclk and
+# DFFHQNx1 on tck.
+SPARE_PREFIX := spare_
+SPARE_PITCH := 33.3
+SPARE_REACH := 25
+SPARE_STEP := 2
+SPARE_CELLS := INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+               AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 \
+               AO21x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1 \
+               TIEHIx1_ASAP7_75t_R 1
+SPARE_FLOPS := ^(SDF|DFF)
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+SPARE_TIE_FANOUT := 12

@@ -241,7 +241,7 @@ follow_clock_tree
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -8,21 +8,23 @@ file mkdir $::env(BUILD)/reports
 global_route -congestion_report_file $::env(BUILD)/reports/grt_congestion.rpt -verbose
 
 # The routes move the trees' arrivals, so the balance is made again before the repair on the
-# global routes. The changed nets are then routed again.
+# global routes. The changed nets are then routed again. The global routes put the spine's tree
+# about 40 ps late, so hold repaired here can put delay cells ahead of shard pins and link ports
+# that the extracted wires don't need (run 621); GRT_HOLD_SLACK_MARGIN sets how much it takes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 balance_clocks
 repair_design
-repair_timing -setup
-repair_hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 
 # The rerouted nets move setup again, so the repair takes a second pass on their routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
-repair_hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 

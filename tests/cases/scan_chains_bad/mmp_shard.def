@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN mmp_shard ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 60000 ) ;
-COMPONENTS 16 ;
+COMPONENTS 19 ;
     - f0a SDFHx1_ASAP7_75t_R + PLACED ( 10000 10000 ) N ;
     - f0b SDFHx1_ASAP7_75t_R + PLACED ( 12000 10000 ) N ;
     - f0c SDFHx1_ASAP7_75t_R + PLACED ( 14000 10000 ) N ;
@@ -19,8 +19,11 @@ COMPONENTS 16 ;
     - lockup2 DLLx1_ASAP7_75t_R + PLACED ( 16000 30000 ) N ;
     - f3a SDFHx1_ASAP7_75t_R + PLACED ( 10000 40000 ) N ;
     - f3b SDFHx1_ASAP7_75t_R + PLACED ( 12000 40000 ) N ;
-    - f3c SDFHx1_ASAP7_75t_R + PLACED ( 14000 40000 ) N ;
+    - spare_1_sdfhx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 14000 40000 ) N ;
     - f3d SDFHx1_ASAP7_75t_R + PLACED ( 16000 40000 ) N ;
+    - spare_0_sdfhx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 20000 50000 ) N ;
+    - spare_0_sdfhx1_1 SDFHx1_ASAP7_75t_R + PLACED ( 22000 50000 ) N ;
+    - spare_0_tielo_0 TIELOx1_ASAP7_75t_R + PLACED ( 24000 50000 ) N ;
 END COMPONENTS
 PINS 11 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -68,10 +71,10 @@ PINS 11 ;
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 60000 41000 ) N ;
 END PINS
-NETS 24 ;
+NETS 25 ;
     - scan_in[0] ( PIN scan_in[0] ) ( f0a SI ) + USE SIGNAL ;
-    - clk ( PIN clk ) ( f0a CLK ) ( f1a CLK ) ( f1b CLK ) ( f1c CLK ) ( lockup1 CLK ) ( f2a CLK ) ( f2b CLK ) ( u_x_sync.stage1$_DFF_P_ CLK ) ( lockup2 CLK ) ( f3a CLK ) ( f3b CLK ) ( f3c CLK ) ( f3d CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( f0a SE ) ( f0b SE ) ( f0c SE ) ( f1a SE ) ( f1b SE ) ( f1c SE ) ( f2a SE ) ( f2b SE ) ( u_x_sync.stage1$_DFF_P_ SE ) ( f3a SE ) ( f3b SE ) ( f3c SE ) ( f3d SE ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( f0a CLK ) ( f1a CLK ) ( f1b CLK ) ( f1c CLK ) ( lockup1 CLK ) ( f2a CLK ) ( f2b CLK ) ( u_x_sync.stage1$_DFF_P_ CLK ) ( lockup2 CLK ) ( f3a CLK ) ( f3b CLK ) ( spare_1_sdfhx1_0 CLK ) ( f3d CLK ) ( spare_0_sdfhx1_1 CLK ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( f0a SE ) ( f0b SE ) ( f0c SE ) ( f1a SE ) ( f1b SE ) ( f1c SE ) ( f2a SE ) ( f2b SE ) ( u_x_sync.stage1$_DFF_P_ SE ) ( f3a SE ) ( f3b SE ) ( spare_1_sdfhx1_0 SE ) ( f3d SE ) + USE SIGNAL ;
     - f0a_qn ( f0a QN ) ( f0b SI ) + USE SIGNAL ;
     - clk2 ( PIN clk2 ) ( f0b CLK ) ( f0c CLK ) ( lockup0 CLK ) + USE SIGNAL ;
     - f0b_qn ( f0b QN ) ( f0c SI ) + USE SIGNAL ;
@@ -89,9 +92,10 @@ NETS 24 ;
     - scan_out[2] ( PIN scan_out[2] ) ( lockup2 Q ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( f3a SI ) + USE SIGNAL ;
     - f3a_qn ( f3a QN ) ( f3b SI ) + USE SIGNAL ;
-    - f3b_qn ( f3b QN ) ( f3c SI ) + USE SIGNAL ;
-    - f3c_qn ( f3c QN ) ( f3d SI ) + USE SIGNAL ;
+    - f3b_qn ( f3b QN ) ( spare_1_sdfhx1_0 SI ) + USE SIGNAL ;
+    - spare_1_sdfhx1_0_qn ( spare_1_sdfhx1_0 QN ) ( f3d SI ) + USE SIGNAL ;
     - f3d_qn ( f3d QN ) + USE SIGNAL ;
     - scan_out[3] ( PIN scan_out[3] ) + USE SIGNAL ;
+    - spare_0_tie_0 ( spare_0_tielo_0 L ) ( spare_0_sdfhx1_0 CLK ) ( spare_0_sdfhx1_0 D ) ( spare_0_sdfhx1_0 SE ) ( spare_0_sdfhx1_0 SI ) ( spare_0_sdfhx1_1 D ) ( spare_0_sdfhx1_1 SE ) ( spare_0_sdfhx1_1 SI ) + USE SIGNAL ;
 END NETS
 END DESIGN
