@@ -108,13 +108,13 @@ CLOCK_PIN_OFFSET := 3.0
 MAX_HOLD_BUFFER_PCT := 7
 MAX_SLVT_PCT := 28
 
-# Hold repair at FF, and the setup slack that the repairs aim for. A setup margin of 15 ps, and
-# hold at the global routes only where it missed by over 35 ps, left the routed top 22 ps short
-# of the flow's constraints against 3 ps with these (run 621).
+# Hold repair at FF, and the setup slack that the repairs aim for. Hold at the global routes
+# takes only what misses there by over 35 ps: with release 1.1's settings the top's link inputs
+# got 230 ps of delay cells and sign-off missed by 164 ps, with these by 105 ps (run 621).
 HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 HOLD_SLACK_MARGIN := 10
-SETUP_SLACK_MARGIN := 0
-GRT_HOLD_SLACK_MARGIN := 10
+SETUP_SLACK_MARGIN := 15
+GRT_HOLD_SLACK_MARGIN := -35
 
 # routing
 MIN_ROUTING_LAYER := M2
