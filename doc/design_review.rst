@@ -269,3 +269,68 @@ Findings of the project's own runs
      - medium
      - Outside shift ``scan_en`` has 100 ps and ``scan_out`` no budget.
      - Top placement (run 012) and routing (run 202).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds spare cells at both levels and margins over the specification's slack bars,
+with the outline and pins of release 1.1. Its plan was reviewed in the same way before any
+layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A ``[frozen]`` table that keeps placement against release 1.1's routed database fails on
+       every resized or moved cell of a timing fix, and placing again stitches the chains again
+       by location, which a ``logic`` keep rejects.
+     - high
+     - Each level keeps ports, pins, pin order and outline. Its stages start from synthesis, so
+       logic and placement are not kept.
+     - ``frozen`` of the shard's whole sign-off passed (run 622); an earlier
+       build whose synthesis read the held constraints failed it with 436
+       moved pins (run 621). The top's has not been run.
+   * - R2
+     - Rebuilding release 1.1 with main's make stops being release 1.1 once 1.2 changes a
+       constraint, a stage script or the shard's views, all of which the stages hash, so the
+       ``[frozen]`` start would drift.
+     - high
+     - ``make release-base`` checks commit ``00c477c`` out as a worktree under build/, runs its
+       own ``make top`` and holds the routed DEFs to run 610's checksums.
+     - The rebuilt start carries run 610's checksums, ``a9955728`` and
+       ``733fcd7f`` (run 622).
+   * - R3
+     - The top's link port buffers and hold cells sit in the edge strips about 200 um from the
+       spine, so clusters only in the spine and channels miss the 30 um reach.
+     - medium
+     - Clusters are placed over all free rows, the edge strips included, before the port
+       buffers exist.
+     - Spare-cell report at the top (run 622): the edge strips hold
+       clusters, but the reach fails at 86.4 um, since clusters in the
+       south spine were moved to the die edge. Open.
+   * - R4
+     - Margins made ``[[goal]]`` items fail ``goals`` on a miss, and a pending row for them leaves
+       the level open, so ``--release`` fails although the specification's bars are met.
+     - medium
+     - The margins are the project's own targets, the flat-timing script's bar and
+       ``scripts/margins.py`` on each level's slack figures. A miss after three attempts is listed
+       under a key of the project's own.
+     - ``scripts/margins.py`` fails on release 1.1's top (+1.2 ps, its
+       self-test). Neither check has run on the 1.2 layouts, whose top misses
+       the specification's bar itself (run 621).
+   * - R5
+     - Full DRC coverage asked of the shard alone leaves the top windows outside and across the
+       shards unchecked, where the top's own cells, spares and abutments are. Draws on a layout
+       that later changes count for nothing, and a top draw beside CI ran out of memory.
+     - medium
+     - Every top window outside and across the shards is part of the coverage, with seeds chosen
+       ahead, drawn only on layouts that look closed and away from other large runs. A level's
+       union starts again after any change of its layout.
+     - The shard's whole run drew 89 of its 441 windows on the 1.2 GDS; no
+       further draw has run (run 622).

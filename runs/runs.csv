@@ -29,3 +29,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 615-release-1.1,mmp_top,release,0.0012,0.0000,0.0056,0,0,8553.6,48289,60014,a562076,2026-12-23
 618-release-1.1-shift-gates,mmp_shard,release,0.0170,0.0000,0.0155,0,0,15885.8,93838,112341,00c477c,2026-12-24
 618-release-1.1-shift-gates,mmp_top,release,0.0012,0.0000,0.0056,0,0,8553.6,48289,60014,00c477c,2026-12-24
+621-spares-and-margins,mmp_top,slack,-0.1639,-6.4780,,,,,,,ffb5ad3,2026-12-24
+622-release-1.2-layouts,mmp_shard,signoff,0.0226,0.0000,0.0149,0,0,16044.0,93838,113578,ffb5ad3,2026-12-24
+622-release-1.2-layouts,mmp_top,slack,-0.1053,-2.8290,0.0050,,,,,,ffb5ad3,2026-12-24
