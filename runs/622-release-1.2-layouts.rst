@@ -24,9 +24,10 @@ Shard
    SIGNOFF FAIL mmp_shard (not signed off): 29 passed; failed: record
 
 The spares and the held port groups moved the wire length by 3.8% from
-release 1.1's. The figures were recorded again afterwards with
-``--only placement,routing,power,ir,slack --record``, so the next whole run
-judges them against this layout; that whole run has not been made.
+release 1.1's. A run with ``--only placement,routing,power,ir,slack
+--record`` was started to record the new figures, and was stopped before
+its end to give a CI trial the machine's memory. runs/signoff.csv still holds
+release 1.1's figures, so ``record`` fails until that run is made.
 
 .. list-table::
    :header-rows: 1
