@@ -141,3 +141,13 @@ DRC
 
 Only the shard's whole run drew windows on a 1.2 GDS: 89 of its 441. No top
 window has been drawn on a 1.2 GDS.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``3f4e3a5``, alone on the machine,
+passed in 2,550 s. Release 1.1's shard (450 s) was built beside the shard's
+flow (411 s), and the top's flow took 1,143 s. The top's routed checks ended
+OPEN on ``mmp_top:slack``. A first trial at commit ``ffb5ad3`` was stopped
+by the kernel's OOM killer in both routed checks, beside the shard's record
+run, and is not counted.
