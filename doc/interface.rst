@@ -148,10 +148,12 @@ purges among pending slots is free.
    * - ``[7:0]``
      - maker-class slot
    * - ``[16:8]``
-     - firm slot of that class slot (class table, at the time of the purge)
+     - firm slot of that class slot, as the class table holds it when the
+       purge is presented
    * - ``[18:17]``
-     - level that raised the purge: 1 class, 2 group, 3 firm (the first
-       cause, when causes merge)
+     - level that raised the purge: 1 class, 2 group, 3 firm. Where causes
+       merge it is the one raised first, and class before group before firm
+       when they are raised at one edge.
    * - ``[47:19]``
      - purge sequence number: the count of purges accepted since reset
        before this one, modulo 2\ :sup:`29`
@@ -212,7 +214,9 @@ Configuration bus (top to shard, on ``clk``)
 one request at a time and answers each request with exactly one response, a
 one-cycle ``cfg_rsp_valid`` pulse, after at least one cycle. ``cfg_req_ready``
 is low from the request until the response, in reset, and while BIST is
-requested or running. ``cfg_rsp_rdata`` is zero for writes.
+requested or running. ``cfg_rsp_rdata`` is zero for writes. ``cfg_rsp_error``
+is set for an unmapped address, a write to a read-only register and a read of
+a write-only register.
 
 BIST and test ports (shard)
 ---------------------------
@@ -228,7 +232,10 @@ BIST and test ports (shard)
      - BIST requested (level, from the top's controller)
    * - ``bist_idle``
      - out
-     - the shard holds no fill, firm update, purge or configuration access
+     - defined only while ``bist_start`` is high, and then high when the shard
+       holds no fill, firm update, purge or configuration access. Its value is
+       free while ``bist_start`` is low (it is high for one cycle after reset,
+       with ``fill_ready`` high).
    * - ``bist_run``
      - in
      - all five controllers switch their collars and run March C-
@@ -289,7 +296,8 @@ At each level the entry is updated as follows, with t the fill's timestamp
 and W the profile's window at that level:
 
 - if the entry is invalid, or ``(t - start) mod 2^32 >= W``, a new window
-  starts: ``start = t`` and each counter takes the contribution;
+  starts: ``start = t`` and each counter takes the contribution, saturated
+  where the counter is narrower (the firm delta, 20 bits against 31);
 - otherwise each counter adds the contribution, saturating at its maximum
   (delta at its signed maximum and minimum).
 
@@ -349,8 +357,13 @@ Fencing
 A fenced party changes no counter, sends no firm update and returns
 ``fenced``. Party 0 of a fill counts as earlier than its party 1.
 
-A class trip raises the purge of its slot at the trip. A group trip raises
-the purges of its member slots at the edge of its membership read. A purge
+A class trip raises the purge of its slot at the 5th edge after the tripping
+fill is accepted. A group trip raises the purges of its member slots at the
+edge at which its membership read returns, the 8th when the membership port
+is free. Edges are counted as in `Firm path timing`_. The port starts one
+access per cycle, pending group trips first and among them the lowest group
+slot, so each group read taken ahead of a trip adds one edge. Firm purge reads
+and configuration accesses wait for group reads and never delay them. A purge
 raised while the slot has one pending merges into it and is accepted with
 it. A purge raised at or after the edge at which the slot's pending purge is
 accepted is a new purge.
@@ -414,7 +427,7 @@ two updates, and low in reset and during BIST. Each firm bank takes at most one
 update at an edge, from the older entry of a stream buffer, and never holds one
 back. Where several streams wait for one bank, the bank serves the first of
 them after the stream it served last, counting upward and from stream 7 on to
-stream 0. After reset it starts at stream 0.
+stream 0. After reset, stream 0 has the first turn.
 
 Edges are counted from the edge at which the fill is accepted, for a fill that
 waits at no stage. A fill held at issue (behind a split, a group-bank conflict
@@ -504,17 +517,27 @@ Order of requests that meet
        the two parties of one fill included
      - the order is free, and the updates of each stream are applied in
        its fill order
-   * - a configuration write of a table or profile and a fill in flight
-     - free for fills accepted between the request and its response; fills
-       accepted after the response see the new value
+   * - a configuration write and a fill in flight
+     - for a shard's class table, slot enables and profiles, free for a fill
+       any party of which issues (see `Firm path timing`_) in the cycle that
+       ends at the edge at which the shard accepts the request, or later. For
+       a membership word, free for every group trip whose member purges are
+       raised after that edge. For a firm profile or group bitmap, free for
+       every firm update that its bank takes, and every firm trip whose
+       bitmap is read, after the AXI write is accepted. Fills accepted after
+       the response see the new value.
+   * - a configuration write or a re-arm and the two parties of one fill
+     - it can take effect between them, because the parties of a split fill
+       (every fill with both parties present at ``LANES = 1``) pass each stage
+       one cycle apart
    * - a purge accepted and a fill for the same slot at the same edge
      - the fill is fenced
    * - re-arm against a new trip of the same slot
      - the trip made by a fill counted after the re-arm's response is kept;
        for a fill in flight during the re-arm the order is free
    * - a firm purge and a group purge of one group
-     - purges merge per class slot; each member slot is purged once while
-       its purge is pending, and the level field is the first cause's
+     - purges merge per class slot, so each member slot is purged once while
+       its purge is pending
    * - a configuration read of a table entry being written by another
        access
      - accesses are taken one at a time, so this cannot occur
@@ -558,14 +581,19 @@ Resets
 AXI4-Lite slave
 ===============
 
-32-bit data, 20-bit byte addresses, on ``aclk``. Only full-word writes are
-taken: a write with ``axi_wstrb`` other than 4'b1111 writes nothing and
-returns SLVERR. ``axi_awprot`` and ``axi_arprot`` are accepted and not used.
-A write to a read-only register and a read of a write-only register return
-SLVERR. An address that maps to nothing returns DECERR. While the core is in
-reset or BIST is requested or running, every access returns SLVERR. One
-access is in progress at a time; a write and a read that arrive together are
-taken write first.
+32-bit data, 20-bit byte addresses, on ``aclk``. Address bits 1:0 are
+ignored. Only full-word writes are taken: a write with ``axi_wstrb`` other
+than 4'b1111 writes nothing and returns SLVERR. ``axi_awprot`` and
+``axi_arprot`` are accepted and not used. A write to a read-only register and
+a read of a write-only register return SLVERR. An address that maps to
+nothing returns DECERR, whatever the strobes and the direction. While the
+core is in reset or BIST is requested or running, every access returns
+SLVERR.
+
+One access is in progress at a time. An access offered meanwhile is taken and
+served after it, and a write and a read that wait together are served write
+first. An access that still waits for the one ahead of it to complete when
+``aresetn`` falls is dropped without effect.
 
 .. list-table:: address map
    :header-rows: 1
@@ -641,6 +669,7 @@ taken write first.
        32w + i
 
 Unused high bits of a register read as zero and are ignored on write.
+Windows and limits are unsigned.
 After the core reset every profile window and limit is zero, every slot is
 disabled and the SRAM tables hold undefined data. Software writes the
 profiles, the class table, the membership and the firm group bitmaps before
@@ -701,7 +730,8 @@ up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); down(r0). A collar
 records whether any read mismatched and the first failing address. When
 every collar is done the results are shifted into the top's result register
 and ``done`` is set. The counter valid bits, tripped flags and slot enables
-are then clear.
+are then clear. The profiles, the firm profiles, the accepted fill count and
+the verdict and purge sequence numbers are kept.
 
 .. list-table:: macro order in the result register
    :header-rows: 1
@@ -714,6 +744,13 @@ are then clear.
      - class banks (bank 0 words 0 to 3, bank 1 words 0 to 3), group banks
        (bank 0 words 0 to 1, bank 1 words 0 to 1), class table copies 0 and
        1, membership 0 to 3
+
+A BIST that is ended (start bit cleared, or Test-Logic-Reset) before
+``bist_run`` rises leaves the tables and flags as they were. One ended later
+but before ``done`` can leave every macro partly written while slot enables,
+tripped flags and counter valid bits stay set. Software then disables every
+slot, re-arms every class, group and firm slot and writes the tables again
+before it enables a slot.
 
 BIST timing
 -----------
@@ -736,6 +773,10 @@ access in flight). On a busy block ``bist_run`` waits for the drain, and
      - 7
    * - ``done`` set in the BIST register
      - 3,224
+
+When the start bit is cleared, ``fill_ready`` and ``cfg_req_ready`` rise again
+at the 5th rising ``clk`` edge after the ``tck`` edge that clears it, or at the
+4th if ``bist_run`` is still low after the 3rd.
 
 Of the 3,217 edges from ``bist_run`` to ``done``, 2,560 are the march on the
 256-word macros (ten operations a word) and 648 shift the shards' result
