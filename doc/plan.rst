@@ -227,10 +227,11 @@ and configuration requests but keep firm updates, firm purges and purges
 flowing. ``fill_ready`` and ``cfg_req_ready`` are registered, so they fall
 one edge after ``bist_start`` rises, and a fill accepted at that edge drains
 normally. ``bist_idle`` is registered and also requires both readies to be
-low and no firm purge to be offered, so it is never high while work can
-still arrive. When all four
-shards report ``bist_idle`` and the top is empty too,
-the controller raises ``bist_run``, and every collar switches in the same
+low and no firm purge to be offered. It is defined only while
+``bist_start`` is high, and free otherwise. The top can still send a firm
+purge after a shard's ``bist_idle`` rises, so the controller also waits
+for the top to be empty. When all four shards report ``bist_idle`` and the
+top is empty, the controller raises ``bist_run``, and every collar switches in the same
 cycle and runs March C-. Each wrapper holds its macro and a collar with its
 own address counter, so macros of different depths run together. The
 results are collected over the ``bist_sdi`` and ``bist_sdo`` chain into the
