@@ -1,4 +1,4 @@
-TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan global_place spares resize detail_place repair \
+TOP_LAYOUT_STAGES := floorplan macros keepout pins taps pdn scan spares global_place resize detail_place repair \
                      cts grt drt fill final
 TOP_TARGETS := top-synth top-place top-route top-gds top-bumps top-picture top-clock-report \
                top-clock-report-selftest top-slack top-views top-views-compare top-views-selftest top-clean \
@@ -86,9 +86,9 @@ previous_pins := $(BUILD)/keepout.odb
 previous_taps := $(BUILD)/pins.odb
 previous_pdn := $(BUILD)/taps.odb
 previous_scan := $(BUILD)/pdn.odb
-previous_global_place := $(BUILD)/scan.odb
-previous_spares := $(BUILD)/global_place.odb
-previous_resize := $(BUILD)/spares.odb
+previous_spares := $(BUILD)/scan.odb
+previous_global_place := $(BUILD)/spares.odb
+previous_resize := $(BUILD)/global_place.odb
 previous_detail_place := $(BUILD)/resize.odb
 previous_repair := $(BUILD)/detail_place.odb
 previous_cts := $(BUILD)/repair.odb
