@@ -10,16 +10,19 @@ needs in one place.
 Clusters
 --------
 
-The ``spares`` stage (``flow/spares.tcl``) runs after global placement, once
-the scan chains are stitched, so no spare joins a chain and the chain map
-lists the spare flops as cells off the chains. The stage samples the free
-rows (those not under a macro, a shard or a hard blockage) every 2 um along
-every fourth row. It puts a cluster into each square of 33.3 um that holds
-free rows, at the sample nearest the square's centre, and adds clusters
-where a sample is still more than 25 um from every cluster. Rows stand in
-for the cells because the top's edge strips get their link port buffers and
-hold cells only in later stages. Detailed placement then legalizes the
-spares beside their anchor.
+The ``spares`` stage (``flow/spares.tcl``) runs after global placement in
+the shard and ahead of it at the top. The chain stitch passes over every cell
+named ``spare_*``, so no spare joins a chain, and the chain map lists the
+spare flops as cells off the chains. The stage samples the free rows (those
+not under a macro, a shard or a hard blockage) every 2 um along every fourth
+row. It puts a cluster into each square of 33.3 um that holds free rows, at
+the sample nearest the square's centre, and adds clusters where a sample is
+still more than 25 um from every cluster. Rows stand in for the cells
+because the top's edge strips get their link port buffers and hold cells
+only in later stages. Each spare is placed on the free sites nearest its
+cluster's sample, clear of taps, macros and hard blockages, and fixed there.
+At the top, global placement then spreads the logic round the clusters, and
+in the shard, detailed placement moves the placed cells off them.
 
 Every spare input is tied low through a tie cell of its own cluster
 (``TIELOx1``, at most 12 inputs a tie cell). Outputs are left open. A spare

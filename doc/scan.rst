@@ -123,7 +123,7 @@ Cells off the chains
    * - ``u_core_reset_sync`` and ``u_axi_reset_sync`` stages
      - asynchronous reset stages; no ASAP7 scan flop has an asynchronous reset
    * - spare flops (names beginning ``spare_``) with the clock pin on a tie net
-     - spare cells for metal-only ECOs, added after the chains are stitched
+     - spare cells for metal-only ECOs, which the stitch passes over
 
 The chain map lists each of them with its reason. Any other flop that is on no chain fails the
 check.
@@ -289,7 +289,8 @@ drive the shift simulation of the final netlists, ``build/mmp_shard/views/mmp_sh
 ``build/mmp_top/final.v`` (both written by the flows without fill and tap cells). The floorplan
 check reads the two routed DEFs, and the cell and clock reports read the ``final`` stage of each
 level at SS and FF on extracted wires. Every part runs even when another one fails, a missing
-input fails its part, and the results go to ``build/final_checks``.
+input fails its part, and the results go to ``build/final_checks``. CI runs the chain map alone on
+the two routed DEFs that it builds, into ``build/ci_chains``.
 
 On a routed DEF the floorplan check also fails when the DEF holds no signal wiring, and it checks
 every wire segment and via against the routing layers and the keep-out. The shard's utilization

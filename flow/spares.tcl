@@ -1,5 +1,4 @@
-# Spare-cell clusters for metal-only ECOs, added after the chains are stitched so that no spare
-# joins a chain. A cluster goes into each square of SPARE_PITCH that holds free rows, at the row
+# Spare-cell clusters for metal-only ECOs. A cluster goes into each square of SPARE_PITCH that holds free rows, at the row
 # point nearest the square's centre, and more go where a point is still farther than SPARE_REACH
 # from every cluster. Every spare input is tied low; outputs stay open.
 
@@ -26,12 +25,15 @@ foreach blockage [$block getBlockages] {
 }
 set xs {}
 set ys {}
-set row_number 0
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 foreach row [$block getRows] {
-  if {[incr row_number] % 4} {
+  set box [$row getBBox]
+  # rows cut by macros come in segments, so every fourth row is counted by height
+  if {(([$box yMin] - [$core yMin]) / $row_height) % 4 != 3} {
     continue
   }
-  set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {set x [expr {$x + $step}]} {
     set free 1
@@ -48,7 +50,6 @@ foreach row [$block getRows] {
   }
 }
 set points [llength $xs]
-set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
 puts "spares: $points points on free rows"
@@ -101,27 +102,89 @@ for {set i 0} {$i < $points} {incr i} {
 }
 puts "spares: [llength $anchors] clusters, [expr {[llength $anchors] - $gridded}] of them for rows at square edges"
 
-# nearest row site, left for detailed placement to legalize
-proc spare_place {block inst x y} {
-  set best ""
-  set best_distance inf
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
-    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-    if {$dx + $dy < $best_distance} {
-      set best $row
-      set best_distance [expr {$dx + $dy}]
+# Each spare goes to the free sites nearest its cluster's point and is fixed there, so that no
+# later legalization can carry a cluster away. Taps, macros and hard blockages are taken as
+# occupied, and other placed cells are left for detailed placement to move.
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $rows_at]]
+set occupied {}
+foreach obstacle $obstacles {
+  foreach y $row_ys {
+    if {$y + $row_height > [$obstacle yMin] && $y < [$obstacle yMax]} {
+      dict lappend occupied $y [list [$obstacle xMin] [$obstacle xMax]]
     }
   }
-  set box [$best getBBox]
-  set site [$best getSpacing]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend occupied $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc spare_place {block inst x y} {
+  upvar rows_at rows_at row_ys row_ys occupied occupied
   set width [[$inst getMaster] getWidth]
-  set column [expr {round(double($x - [$box xMin] - $width / 2) / $site)}]
-  set column [expr {max(0, min($column, ([$box xMax] - [$box xMin] - $width) / $site))}]
-  $inst setOrient [$best getOrient]
-  $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
-  $inst setPlacementStatus PLACED
+  set best {}
+  set best_cost inf
+
+  # rows outward from the nearest one
+  set below [expr {[lsearch -integer -sorted -bisect $row_ys $y]}]
+  set above [expr {$below + 1}]
+  while {1} {
+    set down [expr {$below >= 0 ? abs([lindex $row_ys $below] - $y) : inf}]
+    set up [expr {$above < [llength $row_ys] ? abs([lindex $row_ys $above] - $y) : inf}]
+    if {min($down, $up) >= $best_cost} break
+    if {$down <= $up} {
+      set row_y [lindex $row_ys $below]
+      incr below -1
+    } else {
+      set row_y [lindex $row_ys $above]
+      incr above
+    }
+    set spans [expr {[dict exists $occupied $row_y] ? [lsort -integer -index 0 [dict get $occupied $row_y]] : {}}]
+    foreach segment [dict get $rows_at $row_y] {
+      lassign $segment left right site orient
+      set start $left
+      foreach span [concat $spans [list [list $right $right]]] {
+        lassign $span span_left span_right
+        set gap_left $start
+        set gap_right [expr {min($span_left, $right)}]
+        set start [expr {max($start, $span_right)}]
+        if {$gap_right - $gap_left < $width} continue
+        set column [expr {round(double($x - $width / 2 - $left) / $site)}]
+        set position [expr {max($left + $column * $site, $left + int(ceil(double($gap_left - $left) / $site)) * $site)}]
+        set position [expr {min($position, $left + int(floor(double($gap_right - $width - $left) / $site)) * $site)}]
+        if {$position < $gap_left} continue
+        # a gap of one site can take no cell
+        if {$position - $gap_left == $site} {
+          incr position -$site
+        } elseif {$gap_right - $position - $width == $site} {
+          incr position $site
+        }
+        if {$position - $gap_left == $site || $gap_right - $position - $width == $site} continue
+        set cost [expr {abs($position + $width / 2 - $x) + abs($row_y - $y)}]
+        if {$cost < $best_cost} {
+          set best [list $position $row_y $orient]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "spares: no free site for [$inst getName]"
+  }
+  lassign $best position row_y orient
+  $inst setOrient $orient
+  $inst setLocation $position $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend occupied $row_y [list $position [expr {$position + $width}]]
 }
 
 # the cells of each cluster

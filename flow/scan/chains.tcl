@@ -76,8 +76,9 @@ proc scan_flops {block} {
   set core_bottom [$core yMin]
   set core_top [$core yMax]
   set flops {}
+  set spares "[scan_setting SPARE_PREFIX spare_]*"
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spares [$inst getName]]} continue
     lassign [scan_center [$inst getBBox]] x y
     set escapes {}
     foreach {dx dy} {-1 0 1 0 0 -1 0 1} {

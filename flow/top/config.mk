@@ -128,17 +128,17 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # fill, in each threshold's implant; decap cells placed after routing can break spacing to the wires
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# Spare cells for metal-only ECOs, in clusters after scan stitching, in the spine, the channels
-# and the edge strips. Buffers lead the top's mix; its registers are SDFHx1 on clk and aclk and
-# DFFHQNx1 on tck.
+# Spare cells for metal-only ECOs, in clusters fixed ahead of global placement, in the spine, the
+# channels and the edge strips. The strips are narrow, so a pitch of 40 um with extra clusters past
+# 26 um keeps every cell within 30 um of one. One cell of each kind keeps the clusters near 1% of
+# the top's cell area; its registers are SDFHx1 on clk and aclk and DFFHQNx1 on tck.
 SPARE_PREFIX := spare_
-SPARE_PITCH := 33.3
-SPARE_REACH := 25
+SPARE_PITCH := 40
+SPARE_REACH := 26
 SPARE_STEP := 2
-SPARE_CELLS := INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+SPARE_CELLS := INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
                AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 \
-               AO21x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1 \
-               TIEHIx1_ASAP7_75t_R 1
+               XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
 SPARE_FLOPS := ^(SDF|DFF)
 SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
 SPARE_TIE_FANOUT := 12

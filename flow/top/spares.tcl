@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage global_place
+open_stage scan
 
 source flow/spares.tcl
 
