@@ -59,6 +59,9 @@ BANK_ROW_NORTH ?= g_bank\[0\]\.u_class
 BANK_ROW_MIDDLE ?= \.u_group
 BANK_ROW_SOUTH ?= g_bank\[1\]\.u_class
 
+# pins as release 1.1 placed them (scripts/release_pins.py)
+PIN_TABLE := flow/shard/release-1.1-pins.txt
+
 # scan stitching after global placement
 POST_GLOBAL_PLACE_TCL := flow/scan/stitch_shard.tcl
 POST_GLOBAL_PLACE_INPUTS := flow/scan/chains.tcl
@@ -67,8 +70,6 @@ POST_GLOBAL_PLACE_INPUTS := flow/scan/chains.tcl
 MIN_ROUTING_LAYER := M2
 MIN_CLOCK_ROUTING_LAYER := M4
 MAX_ROUTING_LAYER := M6
-PIN_LAYERS_HORIZONTAL := M4
-PIN_LAYERS_VERTICAL := M5
 ROUTING_ADJUSTMENT := 0.25
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -71,9 +71,10 @@ MEMBERSHIP_PIN_CHANNEL := 10.8
 BANK_PIN_CHANNEL := 8.64
 BANK_BACK_CHANNEL := 2.16
 
-# pins
+# pins; the south ones as release 1.1 placed them (scripts/release_pins.py)
 PIN_LAYERS_HORIZONTAL := M4
 PIN_LAYERS_VERTICAL := M5
+PIN_TABLE := flow/top/release-1.1-pins.txt
 
 # taps
 TAP_CELL := TAPCELL_ASAP7_75t_R

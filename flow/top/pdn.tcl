@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source flow/pin_table.tcl
 open_stage taps
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -64,15 +65,13 @@ check_power_grid -net VSS
 
 # The south pins go in after the grid, so that they keep clear of its straps and vias. Placed
 # before it, 46 router faults were left where pins met the spine's M5 straps at the die edge.
+# They take release 1.1's places, which the pin placer chose on its netlist.
 set south_pins {}
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
     lappend south_pins [$bterm getName]
   }
 }
-set spine_west [lindex [box_um [[$block findInst u_shard1] getBBox]] 2]
-set spine_east [lindex [box_um [[$block findInst u_shard3] getBBox]] 0]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}]
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL)
+place_pins_from_table $::env(PIN_TABLE) $south_pins
 
 save_stage
