@@ -36,6 +36,14 @@ release-base: release-base-shard
 	$(MAKE) -C $(RELEASE_BASE) top
 	cd $(RELEASE_BASE) && md5sum -c $(CURDIR)/flow/release-1.1.md5
 
+# the pin tables that both levels' pin stages place, made again from release 1.1's routed DEFs
+.PHONY: release-pins
+release-pins: release-base
+	python3 scripts/release_pins.py --def $(RELEASE_BASE)/build/mmp_shard/final.def \
+	  --source "release 1.1's routed shard (commit $(RELEASE_BASE_COMMIT))" --out flow/shard/release-1.1-pins.txt
+	python3 scripts/release_pins.py --def $(RELEASE_BASE)/build/mmp_top/final.def \
+	  --source "release 1.1's routed top (commit $(RELEASE_BASE_COMMIT))" --out flow/top/release-1.1-pins.txt
+
 # constraints and taps of each placed level, before routing
 early: top
 	$(SIGNOFF) run signoff/mmp_shard.toml --early build/mmp_shard/repair.def --out build/signoff/early_mmp_shard
