@@ -82,6 +82,16 @@ package mmp_ref_pkg;
     bit [47:0] data;
   } event_t;
 
+  // a re-arm that fills already accepted may see before or after them
+  typedef struct {
+    int shard;
+    bit group;
+    int index;
+    bit applied;
+    bit answered;
+    longint answered_at;
+  } rearm_window_t;
+
   typedef struct {
     int kind;
     int shard;
@@ -430,6 +440,8 @@ package mmp_ref_pkg;
     longint unsigned fill_count[4];
     longint unsigned purge_count[4];
 
+    rearm_window_t rearm_windows[$];
+
     // events
     fill_t fills[4][$];
     event_t events[$];
@@ -503,6 +515,7 @@ package mmp_ref_pkg;
         fills[s].delete();
       end
       events.delete();
+      rearm_windows.delete();
     endfunction
 
     // the end of BIST clears valid bits, tripped flags and enables, and leaves the March background in the tables
@@ -526,8 +539,64 @@ package mmp_ref_pkg;
       end
     endfunction
 
-    // configuration writes as the block takes them
-    function void apply_write(bit [19:0] addr, bit [31:0] data);
+    function void rearm(int s, bit group, int index);
+      if (group) begin
+        group_tripped[s][index] = 0;
+        group_counter[s][index].valid = 0;
+      end else begin
+        class_tripped[s][index] = 0;
+        class_counter[s][index].valid = 0;
+      end
+    endfunction
+
+    // Opened by the bench for a re-arm that it sends while fills of the slot or group are in
+    // flight. The fill whose answer shows the re-arm first takes it early. Otherwise it is taken
+    // once every fill accepted before its response has been processed.
+    function void open_rearm(int s, bit group, int index);
+      rearm_window_t w;
+      w.shard = s;
+      w.group = group;
+      w.index = index;
+      w.applied = 0;
+      w.answered = 0;
+      w.answered_at = 0;
+      rearm_windows.push_back(w);
+    endfunction
+
+    function bit answer_rearm(int s, bit group, int index, longint at);
+      foreach (rearm_windows[i])
+        if (rearm_windows[i].shard == s && rearm_windows[i].group == group && rearm_windows[i].index == index &&
+            !rearm_windows[i].answered) begin
+          rearm_windows[i].answered = 1;
+          rearm_windows[i].answered_at = at;
+          release_rearms(s, -1);
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // take the answered re-arms of shard s that no fill older than next_t is waiting for
+    function void release_rearms(int s, longint next_t);
+      rearm_window_t kept[$];
+      longint oldest;
+      oldest = next_t;
+      if (fills[s].size() != 0 && (oldest < 0 || fills[s][0].t < oldest))
+        oldest = fills[s][0].t;
+      foreach (rearm_windows[i]) begin
+        rearm_window_t w;
+        w = rearm_windows[i];
+        if (w.shard == s && w.answered && (w.applied || oldest < 0 || oldest >= w.answered_at)) begin
+          if (!w.applied)
+            rearm(s, w.group, w.index);
+        end else begin
+          kept.push_back(w);
+        end
+      end
+      rearm_windows = kept;
+    endfunction
+
+    // configuration writes as the block takes them, at the edge of the response
+    function void apply_write(bit [19:0] addr, bit [31:0] data, longint at = 0);
       decode_t d;
       d = decode(addr);
       data &= d.mask;
@@ -544,14 +613,12 @@ package mmp_ref_pkg;
             class_profile[d.shard][d.index][d.field] = data;
           else
             group_profile[d.shard][d.index][d.field - 8] = data;
-        REG_CLASS_REARM: begin
-          class_tripped[d.shard][data[7:0]] = 0;
-          class_counter[d.shard][data[7:0]].valid = 0;
-        end
-        REG_GROUP_REARM: begin
-          group_tripped[d.shard][data[7:0]] = 0;
-          group_counter[d.shard][data[7:0]].valid = 0;
-        end
+        REG_CLASS_REARM:
+          if (!answer_rearm(d.shard, 0, data[7:0], at))
+            rearm(d.shard, 0, data[7:0]);
+        REG_GROUP_REARM:
+          if (!answer_rearm(d.shard, 1, data[7:0], at))
+            rearm(d.shard, 1, data[7:0]);
         REG_MEMBERSHIP: begin
           membership[d.shard][d.index][32 * d.field +: 32] = data;
           membership_known[d.shard][d.index][d.field] = 1;
@@ -751,7 +818,11 @@ package mmp_ref_pkg;
           end
           return;
         end
+        if (rearm_windows.size() != 0)
+          release_rearms(best_shard, best_t);
         process_fill(fills[best_shard].pop_front());
+        if (rearm_windows.size() != 0)
+          release_rearms(best_shard, -1);
       end
     endfunction
 
@@ -906,6 +977,19 @@ package mmp_ref_pkg;
 
     function bit over(counter_t e, bit [31:0] lim[5]);
       return e.count > lim[1] || e.pct > lim[2] || e.vol > lim[3] || magnitude(e.delta) > lim[4];
+    endfunction
+
+    // the tripped bit of a party counted now, without changing the counters
+    function bit would_trip(int s, int c, int g, bit [31:0] t, longint unsigned pct, longint unsigned qty,
+                            longint delta, bit [31:0] climit[5], bit [31:0] glimit[5]);
+      counter_t e;
+      bit trip;
+      e = class_counter[s][c];
+      update(e, t, climit[0], pct, qty, delta, 32, 64, 64, 64);
+      trip = over(e, climit) && !class_tripped[s][c];
+      e = group_counter[s][g];
+      update(e, t, glimit[0], pct, qty, delta, 16, 16, 32, 32);
+      return trip || (over(e, glimit) && !group_tripped[s][g]);
     endfunction
 
     function void firm_fresh(int f);
@@ -1098,12 +1182,24 @@ package mmp_ref_pkg;
         size = f.data[b + 9 +: 16];
         pct = (size == 0) ? 256 : (((qty < size) ? qty : size) * 256) / size;
         delta = longint'(qty) * longint'($signed(f.data[b + 25 +: 15]));
-        unarmed = class_tripped[s][c] || group_tripped[s][g];
-        tripped = 0;
         for (int k = 0; k < 5; k++) begin
           climit[k] = class_profile[s][profile][k];
           glimit[k] = group_profile[s][profile][k];
         end
+
+        // a re-arm in flight is settled by the tripped bit that the block answered
+        foreach (rearm_windows[i])
+          if (rearm_windows[i].shard == s && !rearm_windows[i].applied &&
+              rearm_windows[i].index == (rearm_windows[i].group ? g : c) &&
+              got[p][3] != would_trip(s, c, g, f.data[31:0], pct, qty, delta, climit, glimit)) begin
+            rearm(s, rearm_windows[i].group, rearm_windows[i].index);
+            rearm_windows[i].applied = 1;
+            if (trace)
+              $display("model %0d: shard %0d %s re-arm %0d taken before the fill", f.t, s,
+                       rearm_windows[i].group ? "group" : "class", rearm_windows[i].index);
+          end
+        unarmed = class_tripped[s][c] || group_tripped[s][g];
+        tripped = 0;
 
         update(class_counter[s][c], f.data[31:0], climit[0], pct, qty, delta, 32, 64, 64, 64);
         if (over(class_counter[s][c], climit) && !class_tripped[s][c]) begin

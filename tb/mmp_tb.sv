@@ -433,6 +433,11 @@ module mmp_tb;
   int max_latency;
   bit trace;
 
+  // verdicts with the edge of their fill, kept while a test asks for them
+  bit keep_verdicts;
+  longint verdict_fill_at[4][$];
+  bit [15:0] verdict_value[4][$];
+
   always @(posedge clk) begin
     if (!rst_n)
       reset_low_cycles++;
@@ -492,6 +497,10 @@ module mmp_tb;
             fail($sformatf("shard %0d fill at cycle %0d: verdict %b, the case wants %b (mask %b)",
                            s, tag.t, verdict_data[s][9:0], tag.want, tag.care));
           model.note_verdict(s, cyc, verdict_data[s]);
+          if (keep_verdicts) begin
+            verdict_fill_at[s].push_back(tag.t);
+            verdict_value[s].push_back(verdict_data[s]);
+          end
           if (trace)
             $display("trace %0d: shard %0d verdict %h", cyc, s, verdict_data[s]);
         end
@@ -695,6 +704,7 @@ module mmp_tb;
   // waits for it, so program order holds between configuration and traffic.
   bit axi_busy;
   int axi_ready_delay;
+  longint axi_write_taken;
 
   task automatic axi_lock();
     while (!axiq.idle() || axi_busy)
@@ -795,6 +805,7 @@ module mmp_tb;
         if (op.mode == 2 && w_done && !aw_done)
           axi_awvalid = 1;
       end
+      axi_write_taken = s_cycle;
     end else begin
       axi_araddr = op.addr;
       axi_arprot = 3'($urandom);
@@ -831,7 +842,7 @@ module mmp_tb;
     end
     if (op.write) begin
       if (resp == OKAY)
-        model.apply_write(op.addr, op.data);
+        model.apply_write(op.addr, op.data, s_cycle);
       return;
     end
     if (resp != OKAY)
@@ -1246,6 +1257,7 @@ module mmp_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    keep_verdicts = 0;
     model = new();
     model.trace = trace;
     intent = new();

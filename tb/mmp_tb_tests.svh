@@ -1816,7 +1816,85 @@
     end
     set_class(0, 1, 0, 0, 9);
 
+    rearm_in_flight();
     test_sweeps();
+  endtask
+
+  // A re-arm of slot 2 (class) or of its group 1 meets the fill B that trips it, with fill C of
+  // the slot right behind. Either B trips, its purge is raised and C is fenced, or the re-arm
+  // comes first and B is counted from an invalid entry without a trip. The model takes the
+  // order from B's answer. Edge offsets are B's acceptance less the AXI write's.
+  task automatic rearm_trial(bit group, int delay);
+    longint start;
+    longint b_at;
+    bit [4:0] b;
+    bit [4:0] c;
+    int offset;
+    bit purged;
+    string level;
+    level = group ? "group" : "class";
+    if (group)
+      case_start('1, 1);
+    else
+      case_start(1, 16'hFFFF);
+    presented_at[0][2] = -1;
+    presented_at[0][3] = -1;
+    case_fill_at(1, case_fill(1, 2, 0, 0), COUNTED, '1, 0, '1);
+    wait_fills_sent();
+    clocks(12);
+
+    keep_verdicts = 1;
+    verdict_fill_at[0].delete();
+    verdict_value[0].delete();
+    @(posedge aclk);
+    @(negedge clk);
+    start = cyc;
+    push_fill(0, case_fill(1, 2, 0, 0), 0, start + delay);
+    push_fill(0, case_fill(1, 2, 0, 0), 0, start + delay + 1);
+    model.open_rearm(0, group, group ? 1 : 2);
+    if (group)
+      rearm_group(0, 1);
+    else
+      rearm_class(0, 2);
+    axi_flush();
+    wait_fills_sent();
+    clocks(16);
+    keep_verdicts = 0;
+
+    if (verdict_value[0].size() != 2) begin
+      fail($sformatf("%s re-arm in flight: %0d verdicts for fills B and C", level, verdict_value[0].size()));
+      settle();
+      return;
+    end
+    b_at = verdict_fill_at[0][0];
+    b = verdict_value[0][0][4:0];
+    c = verdict_value[0][1][4:0];
+    offset = int'(b_at - axi_write_taken);
+    purged = presented_at[0][2] > b_at || (group && presented_at[0][3] > b_at);
+    $display("rearm in flight: %s re-arm, B accepted %0d edges after the write: B %b C %b, %s", level, offset, b, c,
+             purged ? "purge presented" : "no purge");
+    if (b[3]) begin
+      if (!purged)
+        fail($sformatf("%s re-arm at offset %0d: B tripped and no purge was presented", level, offset));
+      if (((c ^ FENCED) & FENCED_CARE) != 0)
+        fail($sformatf("%s re-arm at offset %0d: B tripped and C answered %b, not fenced", level, offset, c));
+    end else if (b !== COUNTED) begin
+      fail($sformatf("%s re-arm at offset %0d: B answered %b, neither tripped nor counted", level, offset, b));
+    end
+
+    // held purges in the fence bitmap, then counting after the acknowledge
+    check_state(0);
+    settle();
+    check_state(0);
+    for (int i = 0; i < 3; i++)
+      push_fill(0, case_fill(1, 2, 0, 0));
+    settle();
+  endtask
+
+  task automatic rearm_in_flight();
+    for (int group = 0; group < 2; group++)
+      for (int delay = 0; delay < 8; delay++)
+        rearm_trial(group, delay);
   endtask
 
   // sweeps of shard 0 over slots, groups and counter ends, each from a fresh core
