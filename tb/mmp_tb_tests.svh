@@ -1549,14 +1549,75 @@
     settle();
     check_state(0);
 
-    // a second bist on an idle block, ended through the register
+    // a second bist on an idle block, ended through the register, and a third started after it
     if (faulty == 0) begin
       bist_run(0, 0, 1, 0);
+      expect_fresh_after_bist();
+      bist_restart();
       expect_fresh_after_bist();
     end
 
     // the held result read again through pause-ir and pause-dr
     bist_read_paused(faulty);
+  endtask
+
+  // The start bit is set again after a finished run, and each poll goes from Update-DR
+  // straight to Select-DR-Scan. A capture shows done as it stood two rising tck edges before
+  // the edge that leaves Capture-DR, so done may read 1 only where that point lies after the
+  // 3,224th clk edge from the load. One clk period is allowed for the resolution window.
+  task automatic bist_restart();
+    bit [799:0] out;
+    bit unused;
+    realtime load_ns;
+    realtime capture_ns;
+    realtime seen_ns;
+    realtime done_ns;
+    longint first_edge;
+    int polls;
+    tap_ir(4'b1000);
+    tap_step(1, 0, unused);
+    tap_dr_from_select(758, 800'b1, out, 1);
+    load_ns = $realtime - 0.001;
+    bist_active = 1;
+    first_edge = clk_edge_after(load_ns, 0);
+    done_ns = clk_edge_ps(first_edge + BIST_DONE_EDGES - 1) / 1000.0;
+
+    polls = 0;
+    do begin
+      tap_step(0, 0, unused);
+      tap_step(0, 0, unused);
+      capture_ns = $realtime - 0.001;
+      for (int i = 0; i < 758; i++)
+        tap_step(i == 757, i == 0, out[i]);
+      tap_step(1, 0, unused);
+      tap_step(1, 0, unused);
+      polls++;
+      seen_ns = capture_ns - 4 * tck_half_ns;
+      $display("bist restart: poll %0d captured %0.1f ns after the start bit, done %b, fail %b (done due at %0.1f ns)",
+               polls, capture_ns - load_ns, out[0], out[1], done_ns - load_ns);
+      if (out[0] && seen_ns + period_ns < done_ns)
+        fail($sformatf("bist restart: poll %0d reads done 1 from %0.1f ns after the start bit, before the run set it at %0.1f ns",
+                       polls, seen_ns - load_ns, done_ns - load_ns));
+      if (!out[0] && seen_ns > done_ns + 4 * tck_half_ns + period_ns)
+        fail($sformatf("bist restart: poll %0d reads done 0 from %0.1f ns after the start bit", polls, seen_ns - load_ns));
+    end while (!out[0] && polls < 3);
+    if (!out[0])
+      fail("bist restart: done never set");
+    if (polls < 2)
+      fail("bist restart: the first poll already read done");
+    if (out[1] !== 0)
+      fail("bist restart: fail flag set");
+    for (int m = 0; m < 84; m++)
+      if (out[2 + 9 * m + 8] !== 0)
+        fail($sformatf("bist restart: macro %0d failed at address %0d", m, out[2 + 9 * m +: 8]));
+
+    // ended through the register from select-dr-scan
+    model.step(1);
+    model.bist_clear();
+    intent.bist_clear();
+    tap_dr_from_select(758, 758'b0, out, 0);
+    clocks(8);
+    bist_active = 0;
   endtask
 
   task automatic test_bist_fault();
