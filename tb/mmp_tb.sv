@@ -433,6 +433,10 @@ module mmp_tb;
   int max_latency;
   bit trace;
 
+  // cycles with fill_ready low while a test expects it high throughout
+  bit ready_watch;
+  int ready_low[4];
+
   // verdicts with the edge of their fill, kept while a test asks for them
   bit keep_verdicts;
   longint verdict_fill_at[4][$];
@@ -453,6 +457,8 @@ module mmp_tb;
       took[s] = fill_valid[s] && fill_ready[s];
       if (!reset_seen)
         continue;
+      if (ready_watch && fill_ready[s] !== 1)
+        ready_low[s]++;
 
       if (reset_low_cycles > RESET_SETTLE) begin
         if (fill_ready[s] || verdict_valid[s] || purge_valid[s])
@@ -1235,6 +1241,34 @@ module mmp_tb;
       $display("trace %0d: rst_n high", cyc);
   endtask
 
+  // Both resets as the integration notes give them: asserted together, aresetn released
+  // first and rst_n six clk cycles later.
+  task automatic both_resets();
+    axi_flush();
+    @(negedge clk);
+    #0.137;
+    rst_n = 0;
+    aresetn = 0;
+    core_reset = 1;
+    axi_reset = 1;
+    core_reset_edges++;
+    clocks(RESET_SETTLE);
+    model.drop_unfinished();
+    model.reset_core();
+    intent.reset_core();
+    for (int s = 0; s < 4; s++)
+      tags[s].delete();
+    clocks(2);
+    #0.2;
+    aresetn = 1;
+    axi_reset = 0;
+    clocks(6);
+    #0.2;
+    rst_n = 1;
+    core_reset = 0;
+    core_reset_edges++;
+  endtask
+
   // tests
 
   `include "mmp_tb_tests.svh"
@@ -1258,6 +1292,7 @@ module mmp_tb;
       test_name = "workload";
     trace = $test$plusargs("trace");
     keep_verdicts = 0;
+    ready_watch = 0;
     model = new();
     model.trace = trace;
     intent = new();

@@ -258,3 +258,86 @@
     check_state(0);
     axi_flush();
   endtask
+
+  // The TAP has no power-up reset, so after power-up it can sit in a DR scan with BIST or
+  // SCAN selected. The case leaves it so through the ports (state 0 Shift-DR, 1 Exit1-DR,
+  // 2 Pause-DR, 3 Exit2-DR, with bit 0 of the shift register at 1) and stops tck. Then come
+  // both resets, configuration and fills, and tck starts with TMS high for five edges. The walk
+  // to Test-Logic-Reset passes Update-DR, and the core must not see it.
+  task automatic first_reset_case(bit [3:0] code, int state);
+    string names[4] = '{"shift-dr", "exit1-dr", "pause-dr", "exit2-dr"};
+    string name;
+    bit unused;
+    bit [799:0] out;
+    int length;
+    knobs_t k;
+    int errors_before;
+    name = $sformatf("first reset from %s with %s", names[state], code == 4'b1000 ? "bist" : "scan");
+    errors_before = errors + model.errors;
+
+    // the tap left in a dr scan, bit 0 at 1, tck stopped; the bist register is loaded at 5 ns
+    tap_ir(code);
+    length = (code == 4'b1000) ? 758 : 1;
+    if (length > 1)
+      tck_half_ns = 2.5;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(state != 0 && i == length - 1, 1, unused);
+    if (state >= 2)
+      tap_step(0, 0, unused);
+    if (state == 3)
+      tap_step(1, 0, unused);
+    tck_held = 1;
+    @(negedge tck);
+    tck_half_ns = 10.0;
+
+    // resets, configuration and traffic with tck stopped
+    settle();
+    both_resets();
+    light_config();
+    k = light_knobs();
+    k.idle = 50;
+    for (int s = 0; s < 4; s++)
+      gen_fills(s, 150, k);
+    axi_flush();
+    clocks(40);
+
+    // tms high for five tck edges while fills and reads go on
+    for (int s = 0; s < 4; s++)
+      ready_low[s] = 0;
+    ready_watch = 1;
+    for (int i = 0; i < 24; i++)
+      axi_check(shard_reg(i % 4, 'h800 + 4 * (i % 5)));
+    tms = 1;
+    tck_held = 0;
+    repeat (5)
+      tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    clocks(60);
+    ready_watch = 0;
+    for (int s = 0; s < 4; s++)
+      if (ready_low[s] != 0)
+        fail($sformatf("%s: shard %0d fill_ready low for %0d cycles", name, s, ready_low[s]));
+    settle();
+
+    // tables, enables and state as configured, idcode selected
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 8; c++)
+        axi_check(shard_reg(s, 4 * c));
+      axi_check(shard_reg(s, 'h400));
+      check_state(s);
+    end
+    tap_dr(32, 0, out);
+    if (out[31:0] !== 32'h1D4D_0001)
+      fail($sformatf("%s: idcode %h after test-logic-reset", name, out[31:0]));
+    $display("tap: %s: fill_ready low on %0d/%0d/%0d/%0d cycles, %0d errors", name,
+             ready_low[0], ready_low[1], ready_low[2], ready_low[3], errors + model.errors - errors_before);
+  endtask
+
+  task automatic tap_first_reset();
+    for (int ir = 0; ir < 2; ir++)
+      for (int state = 0; state < 4; state++)
+        first_reset_case(ir ? 4'b1001 : 4'b1000, state);
+  endtask

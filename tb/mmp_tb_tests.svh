@@ -1465,6 +1465,8 @@
     for (int s = 0; s < 4; s++)
       gen_fills(s, 100, k);
     settle();
+
+    tap_first_reset();
   endtask
 
   // bist
