@@ -263,7 +263,8 @@
   // SCAN selected. The case leaves it so through the ports (state 0 Shift-DR, 1 Exit1-DR,
   // 2 Pause-DR, 3 Exit2-DR, with bit 0 of the shift register at 1) and stops tck. Then come
   // both resets, configuration and fills, and tck starts with TMS high for five edges. The walk
-  // to Test-Logic-Reset passes Update-DR, and the core must not see it.
+  // to Test-Logic-Reset passes Update-DR, and the core must not see it. TDI is held at 1, so
+  // that leaving Shift-DR keeps a 1 in bit 0.
   task automatic first_reset_case(bit [3:0] code, int state);
     string names[4] = '{"shift-dr", "exit1-dr", "pause-dr", "exit2-dr"};
     string name;
@@ -311,9 +312,10 @@
     for (int i = 0; i < 24; i++)
       axi_check(shard_reg(i % 4, 'h800 + 4 * (i % 5)));
     tms = 1;
+    tdi = 1;
     tck_held = 0;
     repeat (5)
-      tap_step(1, 0, unused);
+      @(posedge tck);
     tap_step(0, 0, unused);
     clocks(60);
     ready_watch = 0;
