@@ -12,8 +12,11 @@ SRC_tb_shard_bist := $(SRAM) $(RTL)/shard/shard_bist_ctrl.sv
 SRC_tb_top_bist := $(SYNC) $(CELLS) $(RTL)/shard/shard_bist_ctrl.sv $(RTL)/top/top_bist_ctrl.sv $(RTL)/top/mmp_tap.sv
 SRC_tb_tap := $(SYNC) $(CELLS) $(RTL)/top/mmp_tap.sv
 SRC_tb_common := $(SYNC) $(CELLS) $(RTL)/common/clock_gate.sv
+SRC_tb_shard_rearm := $(SRAM) $(CELLS) $(RTL)/common/clock_gate.sv $(wildcard $(RTL)/shard/*.sv)
 
-BENCHES := tb_sram tb_shard_bist tb_top_bist tb_tap tb_common
+# Icarus does not read the shard's RTL, so the shard's own bench runs in Verilator only
+FOUR_STATE_BENCHES := tb_sram tb_shard_bist tb_top_bist tb_tap tb_common
+BENCHES := $(FOUR_STATE_BENCHES) tb_shard_rearm
 DESIGN := $(SRAM) $(SYNC) $(RTL)/common/clock_gate.sv $(RTL)/shard/shard_bist_ctrl.sv \
 	$(RTL)/top/top_bist_ctrl.sv $(RTL)/top/mmp_tap.sv
 
@@ -34,7 +37,7 @@ $(BENCHES):
 	@grep -q "^PASS $@" $(BUILD)/$@/run.log
 
 # four-state runs, where the X checks of the models and the TAP take effect
-iverilog: $(addprefix four_state_,$(BENCHES))
+iverilog: $(addprefix four_state_,$(FOUR_STATE_BENCHES))
 
 four_state_%:
 	@mkdir -p $(BUILD)/iverilog
