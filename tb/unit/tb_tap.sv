@@ -169,6 +169,7 @@ module tb_tap;
     check(test_mode == 1'b0, "rst_n clears test_mode at once");
     #3;
     rst_n = 1'b1;
+    jtag_reset();
 
     // pause and exit2 in both paths
     enable_errors_before = enable_errors;
@@ -217,6 +218,7 @@ module tb_tap;
     check(bist_start_bit == 1'b0, "rst_n clears the start bit at once");
     #3;
     rst_n = 1'b1;
+    jtag_reset();
 
     // paused bist scan, start bit loaded from exit2-dr
     enable_errors_before = enable_errors;
@@ -256,7 +258,7 @@ module tb_tap;
     jtag_clock(1'b1, 1'b0, unused, 1'b0);
     jtag_clock(1'b0, 1'b0, unused, 1'b0);
     check(dr_out[757:0] === expected, "bist shift resumes after rst_n");
-    check(bist_start_bit === 1'b1, "start bit set by the update after rst_n");
+    check(bist_start_bit === 1'b0, "start bit left clear by the update after rst_n, before test-logic-reset");
     jtag_reset();
 
     // update-dr and update-ir straight to select-dr-scan
@@ -328,6 +330,41 @@ module tb_tap;
     check(dr_out[0] === 1'b0 && dr_out[16:1] === dr_in[15:0], "bypass after a capture with no shift");
     jtag_reset();
     check(enable_errors == enable_errors_before, "tdo_en low from capture-dr to update-dr with no shift");
+
+    // First reset by TMS from the states that a power-up can leave, with the flops deposited and
+    // tck stopped. The walk passes Update-DR, which must not reach test_mode or the start bit.
+    // The shift register and tdi are all ones, so that leaving Shift-DR keeps a 1 in bit 0.
+    for (int code = 0; code < 2; code++)
+      for (int state = 4; state <= 7; state++) begin
+        logic raised;
+        string name;
+        name = $sformatf("first reset from state %0d with ir %b", state, code ? 4'b1001 : 4'b1000);
+        #7;
+        u_tap.state = 4'(state);
+        u_tap.ir = code ? 4'b1001 : 4'b1000;
+        u_tap.dr = '1;
+        #5;
+        rst_n = 1'b0;
+        #13;
+        rst_n = 1'b1;
+        #20;
+        raised = 1'b0;
+        for (int i = 0; i < 5; i++) begin
+          jtag_clock(1'b1, 1'b1, unused, 1'b0);
+          raised |= test_mode | bist_start_bit;
+        end
+        check(raised === 1'b0, {name, ": test_mode or the start bit raised"});
+        jtag_clock(1'b0, 1'b0, unused, 1'b0);
+        jtag_dr(32, '0, dr_out);
+        check(dr_out[31:0] === 32'h1D4D_0001, {name, ": idcode after test-logic-reset"});
+      end
+
+    // after test-logic-reset the scan register acts again
+    jtag_ir(4'b1001, ir_out);
+    jtag_dr(1, 1024'd1, dr_out);
+    check(test_mode === 1'b1, "scan update after the first reset by tms");
+    jtag_reset();
+    check(test_mode === 1'b0, "test-logic-reset after the first reset by tms");
 
     check(enable_errors == 0, "tdo_en high exactly in shift states");
 

@@ -177,6 +177,8 @@ module tb_top_bist;
   endtask
 
   int polls;
+  logic unused;
+  logic bit_out;
 
   initial begin
     #3;
@@ -228,6 +230,24 @@ module tb_top_bist;
     jtag_dr(758, 1024'd0, dr_out);
     #100;
     check(bist_run == 1'b0 && done == 1'b1, "second run stopped");
+
+    // a third start, each scan leaving update-dr straight for select-dr-scan
+    jtag_clock(1'b1, 1'b0, unused, 1'b0);
+    for (int scan = 0; scan < 2; scan++) begin
+      jtag_clock(1'b0, 1'b0, unused, 1'b0);
+      jtag_clock(1'b0, 1'b0, unused, 1'b0);
+      for (int i = 0; i < 758; i++) begin
+        jtag_clock(i == 757, i == 0, bit_out, 1'b1);
+        dr_out[i] = bit_out;
+      end
+      jtag_clock(1'b1, 1'b0, unused, 1'b0);
+      jtag_clock(scan == 0, 1'b0, unused, 1'b0);
+    end
+    check(dr_out[0] === 1'b0, "done clear in the first poll after a restart from update-dr");
+    poll_done(polls);
+    check(dr_out[757:0] == expected, "third run through the tap");
+    jtag_dr(758, 1024'd0, dr_out);
+    #100;
 
     // core reset in the middle of a run
     jtag_dr(758, 1024'd1, dr_out);
