@@ -98,6 +98,19 @@ module fourstate_tb;
     end
   end
 
+  // tck at 20 ns off the clk grid, from the TAP reset on
+  bit tck_run;
+
+  initial begin
+    tck = 1'b0;
+    wait (tck_run);
+    #3.217;
+    forever begin
+      #10 tck = 1'b1;
+      #10 tck = 1'b0;
+    end
+  end
+
   // control outputs
   localparam int CONTROLS = 17;
 
@@ -134,7 +147,7 @@ module fourstate_tb;
       end
       if (tdo_en !== 1'b0) begin
         if (unknown_cycles[CONTROLS] == 0)
-          fail($sformatf("tdo_en is %b with TCK stopped, not 0", tdo_en));
+          fail($sformatf("tdo_en is %b outside Shift-IR and Shift-DR, not 0", tdo_en));
         unknown_cycles[CONTROLS]++;
       end
     end
@@ -168,7 +181,7 @@ module fourstate_tb;
     errors = 0;
     watching = 1'b0;
 
-    tck = 1'b0;
+    tck_run = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
     scan_en = 1'b0;
@@ -190,17 +203,28 @@ module fourstate_tb;
     axi_arprot = '0;
     axi_rready = 1'b1;
 
-    // resets, TCK held low throughout
+    // Bring-up as the integration notes give it: both resets together with tck stopped,
+    // aresetn released first and rst_n six clk cycles later, then the TAP reset by TMS.
     rst_n = skip_reset;
     aresetn = skip_reset;
     if (skip_reset)
       $display("fourstate: +skip_reset, rst_n and aresetn stay high from the start");
     wait_cycles(RESET_CYCLES);
     @(negedge aclk);
-    rst_n = 1'b1;
     aresetn = 1'b1;
+    wait_cycles(6);
+    rst_n = 1'b1;
     watching = 1'b1;
-    $display("fourstate: %t: rst_n and aresetn released, TCK stopped", $realtime);
+    $display("fourstate: %t: aresetn released, rst_n released six clk cycles later", $realtime);
+
+    // five tck edges with TMS high, then Run-Test/Idle with tck running
+    tck_run = 1'b1;
+    repeat (5)
+      @(posedge tck);
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+    $display("fourstate: %t: TAP reset by TMS, tck running in Run-Test/Idle", $realtime);
 
     // every shard takes fills once the core reset has passed
     cycle = 0;
@@ -211,7 +235,7 @@ module fourstate_tb;
     if (fill_ready !== 4'b1111)
       fail($sformatf("fill_ready is %b after %0d cycles", fill_ready, READY_TIMEOUT));
     else
-      $display("fourstate: %t: fill_ready high on all shards %0d cycles after release", $realtime, cycle);
+      $display("fourstate: %t: fill_ready high on all shards %0d cycles after the TAP reset", $realtime, cycle);
 
     // one fill on every shard
     {s0_fill_data, s1_fill_data, s2_fill_data, s3_fill_data} = {fill_for(3), fill_for(2), fill_for(1), fill_for(0)};
