@@ -148,6 +148,11 @@ module shard_fence_engine #(
   logic [255:0]      accept_clear;
   logic [255:0]      class_clear;
   logic [255:0]      group_clear;
+  logic              class_rearm_previous;
+  logic              group_rearm_previous;
+  logic [7:0]        rearm_slot_previous;
+  logic [255:0]      class_tripped_set;
+  logic [255:0]      group_tripped_set;
 
   logic              cand_valid;
   logic [7:0]        cand_slot;
@@ -272,6 +277,26 @@ module shard_fence_engine #(
   assign class_clear = decode(class_rearm, rearm_slot);
   assign group_clear = decode(group_rearm, rearm_slot);
 
+  // a trip arrives one cycle after its fill's stage 3, and a re-arm of the slot decoded in
+  // that stage-3 cycle counts as later. the trip keeps its fence and pending bit, and only
+  // the tripped flag is cleared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_rearm_previous <= 1'b0;
+      group_rearm_previous <= 1'b0;
+    end else begin
+      class_rearm_previous <= class_rearm;
+      group_rearm_previous <= group_rearm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rearm_slot_previous <= rearm_slot;
+  end
+
+  assign class_tripped_set = class_set & ~decode(class_rearm_previous, rearm_slot_previous);
+  assign group_tripped_set = pending_set & ~decode(group_rearm_previous, rearm_slot_previous);
+
   // a cause raised at the edge that accepts the slot's purge starts a new purge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,8 +307,8 @@ module shard_fence_engine #(
     end else begin
       fence <= (fence & ~accept_clear) | any_set;
       group_pending <= (group_pending & ~pending_clear) | pending_set;
-      class_tripped <= bist_end ? '0 : (class_tripped | class_set) & ~class_clear;
-      group_tripped <= bist_end ? '0 : (group_tripped | pending_set) & ~group_clear;
+      class_tripped <= bist_end ? '0 : (class_tripped | class_tripped_set) & ~class_clear;
+      group_tripped <= bist_end ? '0 : (group_tripped | group_tripped_set) & ~group_clear;
     end
   end
 

@@ -28,10 +28,6 @@ module shard_party_result #(
   input  logic [1:0]             class_exceed,
   input  logic [1:0]             group_exceed,
 
-  input  logic                   class_rearm,
-  input  logic                   group_rearm,
-  input  logic [7:0]             rearm_slot,
-
   output logic [8:0]             s3_percent,
 
   output logic                   counted,
@@ -124,8 +120,8 @@ module shard_party_result #(
       s4_result <= '0;
     end else begin
       s4_valid <= s3_valid;
-      s4_class_trip <= class_trip & ~(class_rearm & (rearm_slot == s3_slot));
-      s4_group_trip <= group_trip & ~(group_rearm & (rearm_slot == s3_group));
+      s4_class_trip <= class_trip;
+      s4_group_trip <= group_trip;
       s4_result <= s3_valid ? {unarmed, class_trip | group_trip, s3_enabled & fenced, s3_enabled, 1'b1} : 5'b0;
     end
   end
