@@ -743,4 +743,7 @@ chain into the top. ``done`` reaches the TAP through two ``tck`` flops, so a
 capture shows ``done`` as it stood two rising ``tck`` edges before the edge
 that leaves Capture-DR (from Run-Test/Idle, the edge that leaves it). Where a
 ``tck`` edge falls within a flop's resolution window of a ``clk`` edge, either
-crossing can take one edge more.
+crossing can take one edge more. A new start or ``rst_n`` clears ``done``
+while the two flops still hold the old value, so a capture reads ``done`` as
+0 while ``rst_n`` is low and at the first two ``tck`` edges after the start
+bit rises or ``rst_n`` is released.

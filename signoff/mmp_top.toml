@@ -119,7 +119,7 @@ reason = "the TAP's BIST start bit, held until the TAP clears it, into the core'
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done"]
-reason = "BIST done, held until the next start, into the TAP's two-flop synchronizer"
+reason = "BIST done, set at the end of a run and held until the next start or rst_n, into the TAP's two-flop synchronizer. The start and rst_n clear done within a few clk cycles, while the synchronizer still holds the old value for two tck edges, so the TAP captures done as 0 at the two tck edges after a rising start bit and after rst_n"
 
 [[crossing]]
 scheme = "reset"
@@ -136,14 +136,14 @@ reason = "the core reset is asserted asynchronously and released through its two
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_tap.bist_start_bit", "u_tap.tdo_en_q", "u_tap.test_mode_q"]
-reason = "the raw rst_n clears the TAP's BIST start, test mode and TDO enable bits so that none survives a system reset with TCK stopped. These bits load only in Update-DR or Update-IR, so no tck edge meets their release unless the TAP is driven during the reset, which the test program does not do"
+to = ["u_tap.bist_start_bit", "u_tap.done_hold", "u_tap.tdo_en_q", "u_tap.test_mode_q"]
+reason = "the raw rst_n clears the TAP's BIST start, test mode and TDO enable bits so that none survives a system reset with TCK stopped. These bits load only in Update-DR or Update-IR, so no tck edge meets their release unless the TAP is driven during the reset, which the test program does not do. rst_n also sets the done hold, which empties in two tck edges, and a release that meets a tck edge moves only the end of the hold by one edge"
 
 [[crossing]]
 scheme = "static"
 from = ["u_bist.chain_results", "u_bist.fail", "u_bist.top_results"]
 to = ["u_tap.dr"]
-reason = "BIST results and the fail flag are written before done rises and held until the next start. The TAP captures them beside the synchronized done flag, and a capture whose done bit is 0 is discarded by the test program (bench runs bist and bist_fault poll done first)"
+reason = "The fail flag is set at the clk edge that sets done, and the results at or before it. A start clears fail and done together, rst_n clears all of them, and otherwise the results change only in the run after a start, while done is 0. A capture whose done bit is 1 shows done as sampled two tck edges earlier, and the TAP captures done as 0 at the two tck edges after a rising start bit and after rst_n, so such a capture shows the fail flag and results of the run that set done, settled for at least a tck period. A capture whose done bit is 0 is discarded by the test program (bench runs bist and bist_fault poll done first)"
 
 [[allow]]
 what = "latch"

@@ -43,6 +43,8 @@ module mmp_tap (
   logic [DR_BITS-1:0]   dr;
   logic [DR_BITS-1:0]   dr_shifted;
   logic                 done_tck;
+  logic [1:0]           done_hold;
+  logic                 done_captured;
   logic                 test_mode_q;
   logic                 tdo_q;
   logic                 tdo_en_q;
@@ -97,6 +99,20 @@ module mmp_tap (
     .q     (done_tck)
   );
 
+  // a rising start bit or rst_n clears done in the clk domain within a few clk cycles, but the
+  // synchronizer still shows the old done for two tck edges. captures in that time take done
+  // as 0, so a done of 1 always belongs to the run that the start bit started.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n)
+      done_hold <= 2'b11;
+    else if (state == UPDATE_DR && ir == BIST && dr[0] && !bist_start_bit)
+      done_hold <= 2'b11;
+    else
+      done_hold <= {1'b0, done_hold[1]};
+  end
+
+  assign done_captured = done_tck & ~done_hold[0];
+
   // data registers share one shift path, tdi enters at the selected length
   always_comb begin
     dr_shifted = {tdi, dr[DR_BITS-1:1]};
@@ -110,7 +126,7 @@ module mmp_tap (
     if (state == CAPTURE_DR) begin
       case (ir)
         IDCODE:  dr <= {{(DR_BITS-32){1'b0}}, IDCODE_VALUE};
-        BIST:    dr <= {bist_results, bist_fail, done_tck};
+        BIST:    dr <= {bist_results, bist_fail, done_captured};
         SCAN:    dr <= {{(DR_BITS-1){1'b0}}, test_mode_q};
         default: dr <= '0;
       endcase
