@@ -325,7 +325,7 @@ Resets
      - asserted asynchronously into a two-stage synchronizer, then one distribution register to
        the top's logic and to each shard's ``rst_n``. Every flop behind it resets synchronously.
        The raw ``rst_n`` also clears ``test_mode``, the BIST start bit and ``tdo_en`` in the TAP
-       asynchronously.
+       asynchronously, and the TAP sets neither control again until it has been reset by TMS.
    * - ``aresetn``
      - ``aclk``
      - asserted asynchronously into its own two-stage synchronizer and distribution register
@@ -442,9 +442,9 @@ BIST
 
 BIST runs in the functional clocks with ``test_mode`` and ``scan_en`` at 0.
 
-#. Load the BIST instruction and shift the register with a 1 in the start bit. Update-DR sets the
-   start bit, and its rising edge starts BIST. The block stops taking fills and configuration
-   accesses, drains, and then runs March C- on all 84 SRAMs at once.
+#. Reset the TAP by TMS, load the BIST instruction and shift the register with a 1 in the start
+   bit. Update-DR sets the start bit, and its rising edge starts BIST. The block stops taking
+   fills and configuration accesses, drains, and then runs March C- on all 84 SRAMs at once.
 #. Poll by shifting the BIST register again, with a 1 shifted into the start bit, so that it stays
    set. ``done`` is the first bit out. The testbench waits 5,000 ``clk`` cycles before its first
    poll and polls every 2,000.

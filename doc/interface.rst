@@ -533,7 +533,8 @@ Resets
    * - ``rst_n``
      - clears every ``clk`` register: pipelines, FIFOs, fences, tripped
        flags, slot enables, counter valid bits, profiles, BIST state, and
-       ``test_mode`` and the TAP's BIST start bit (asynchronously). SRAM
+       ``test_mode`` and the TAP's BIST start bit (asynchronously). Update-DR
+       then sets neither until the TAP has been in Test-Logic-Reset. SRAM
        contents are kept but every slot is unprotected until enabled again.
      - ``fill_ready``, ``purge_valid``, ``verdict_valid``,
        ``firm_upd_valid`` and ``cfg_req_ready`` are low. AXI accesses that

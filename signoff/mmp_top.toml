@@ -136,8 +136,8 @@ reason = "the core reset is asserted asynchronously and released through its two
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_tap.bist_start_bit", "u_tap.done_hold", "u_tap.tdo_en_q", "u_tap.test_mode_q"]
-reason = "the raw rst_n clears the TAP's BIST start, test mode and TDO enable bits so that none survives a system reset with TCK stopped. These bits load only in Update-DR or Update-IR, so no tck edge meets their release unless the TAP is driven during the reset, which the test program does not do. rst_n also sets the done hold, which empties in two tck edges, and a release that meets a tck edge moves only the end of the hold by one edge"
+to = ["u_tap.bist_start_bit", "u_tap.done_hold", "u_tap.tdo_en_q", "u_tap.test_logic_reset_seen", "u_tap.test_mode_q"]
+reason = "the raw rst_n clears the TAP's BIST start, test mode and TDO enable bits so that none survives a system reset with TCK stopped. These bits load only in Update-DR or Update-IR, so no tck edge meets their release unless the TAP is driven during the reset, which the test program does not do. rst_n also sets the done hold, which empties in two tck edges, and a release that meets a tck edge moves only the end of the hold by one edge. It also clears the flag that lets Update-DR load the test controls, which sets while the controller is in Test-Logic-Reset. A release that meets a tck edge can at worst leave the flag clear, and the test controls with it, until the next Test-Logic-Reset"
 
 [[crossing]]
 scheme = "static"

@@ -46,6 +46,8 @@ module mmp_tap (
   logic [1:0]           done_hold;
   logic                 done_captured;
   logic                 test_mode_q;
+  logic                 test_logic_reset_seen;
+  logic                 update_dr;
   logic                 tdo_q;
   logic                 tdo_en_q;
 
@@ -99,13 +101,25 @@ module mmp_tap (
     .q     (done_tck)
   );
 
+  // the controller, instruction and shift register have no reset, so a tms walk after power-up
+  // or rst_n may pass update-dr with any instruction selected. update-dr sets the test
+  // controls only once the controller has been in test-logic-reset since rst_n.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n)
+      test_logic_reset_seen <= 1'b0;
+    else if (state == TEST_LOGIC_RESET)
+      test_logic_reset_seen <= 1'b1;
+  end
+
+  assign update_dr = (state == UPDATE_DR) && test_logic_reset_seen;
+
   // a rising start bit or rst_n clears done in the clk domain within a few clk cycles, but the
   // synchronizer still shows the old done for two tck edges. captures in that time take done
   // as 0, so a done of 1 always belongs to the run that the start bit started.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n)
       done_hold <= 2'b11;
-    else if (state == UPDATE_DR && ir == BIST && dr[0] && !bist_start_bit)
+    else if (update_dr && ir == BIST && dr[0] && !bist_start_bit)
       done_hold <= 2'b11;
     else
       done_hold <= {1'b0, done_hold[1]};
@@ -141,7 +155,7 @@ module mmp_tap (
       test_mode_q <= 1'b0;
     else if (next_state == TEST_LOGIC_RESET)
       test_mode_q <= 1'b0;
-    else if (state == UPDATE_DR && ir == SCAN)
+    else if (update_dr && ir == SCAN)
       test_mode_q <= dr[0];
   end
 
@@ -150,7 +164,7 @@ module mmp_tap (
       bist_start_bit <= 1'b0;
     else if (next_state == TEST_LOGIC_RESET)
       bist_start_bit <= 1'b0;
-    else if (state == UPDATE_DR && ir == BIST)
+    else if (update_dr && ir == BIST)
       bist_start_bit <= dr[0];
   end
 

@@ -169,6 +169,7 @@ module tb_tap;
     check(test_mode == 1'b0, "rst_n clears test_mode at once");
     #3;
     rst_n = 1'b1;
+    jtag_reset();
 
     // pause and exit2 in both paths
     enable_errors_before = enable_errors;
@@ -217,6 +218,7 @@ module tb_tap;
     check(bist_start_bit == 1'b0, "rst_n clears the start bit at once");
     #3;
     rst_n = 1'b1;
+    jtag_reset();
 
     // paused bist scan, start bit loaded from exit2-dr
     enable_errors_before = enable_errors;
@@ -256,7 +258,7 @@ module tb_tap;
     jtag_clock(1'b1, 1'b0, unused, 1'b0);
     jtag_clock(1'b0, 1'b0, unused, 1'b0);
     check(dr_out[757:0] === expected, "bist shift resumes after rst_n");
-    check(bist_start_bit === 1'b1, "start bit set by the update after rst_n");
+    check(bist_start_bit === 1'b0, "start bit left clear by the update after rst_n");
     jtag_reset();
 
     // update-dr and update-ir straight to select-dr-scan
