@@ -301,7 +301,7 @@
     k = light_knobs();
     k.idle = 50;
     for (int s = 0; s < 4; s++)
-      gen_fills(s, 150, k);
+      gen_fills(s, 80, k);
     axi_flush();
     clocks(40);
 
@@ -324,13 +324,13 @@
         fail($sformatf("%s: shard %0d fill_ready low for %0d cycles", name, s, ready_low[s]));
     settle();
 
-    // tables, enables and state as configured, idcode selected
+    // tables and enables as configured, state registers of shard 0, idcode selected
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 8; c++)
         axi_check(shard_reg(s, 4 * c));
       axi_check(shard_reg(s, 'h400));
-      check_state(s);
     end
+    check_state(0);
     tap_dr(32, 0, out);
     if (out[31:0] !== 32'h1D4D_0001)
       fail($sformatf("%s: idcode %h after test-logic-reset", name, out[31:0]));

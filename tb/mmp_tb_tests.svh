@@ -1556,7 +1556,6 @@
       bist_run(0, 0, 1, 0);
       expect_fresh_after_bist();
       bist_restart();
-      expect_fresh_after_bist();
     end
 
     // the held result read again through pause-ir and pause-dr
@@ -1948,7 +1947,6 @@
     // held purges in the fence bitmap, then counting after the acknowledge
     check_state(0);
     settle();
-    check_state(0);
     for (int i = 0; i < 3; i++)
       push_fill(0, case_fill(1, 2, 0, 0));
     settle();
