@@ -297,7 +297,16 @@
     // resets, configuration and traffic with tck stopped
     settle();
     both_resets();
-    light_config();
+
+    // Each lane's stream has a firm bank of its own, so no firm-bank contention can take
+    // fill_ready low while it is watched.
+    set_firm_profile(0, '1, '1, '1);
+    for (int s = 0; s < 4; s++) begin
+      open_profile(s, 0);
+      for (int c = 0; c < 8; c++)
+        set_class(s, c, 0, c % 16, 16 * c + 2 * s + c % 2, c);
+      set_enables(s, 0, 32'h0000_00FF);
+    end
     k = light_knobs();
     k.idle = 50;
     for (int s = 0; s < 4; s++)
