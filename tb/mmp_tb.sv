@@ -433,6 +433,15 @@ module mmp_tb;
   int max_latency;
   bit trace;
 
+  // cycles with fill_ready low while a test expects it high throughout
+  bit ready_watch;
+  int ready_low[4];
+
+  // verdicts with the edge of their fill, kept while a test asks for them
+  bit keep_verdicts;
+  longint verdict_fill_at[4][$];
+  bit [15:0] verdict_value[4][$];
+
   always @(posedge clk) begin
     if (!rst_n)
       reset_low_cycles++;
@@ -448,6 +457,8 @@ module mmp_tb;
       took[s] = fill_valid[s] && fill_ready[s];
       if (!reset_seen)
         continue;
+      if (ready_watch && fill_ready[s] !== 1)
+        ready_low[s]++;
 
       if (reset_low_cycles > RESET_SETTLE) begin
         if (fill_ready[s] || verdict_valid[s] || purge_valid[s])
@@ -492,6 +503,10 @@ module mmp_tb;
             fail($sformatf("shard %0d fill at cycle %0d: verdict %b, the case wants %b (mask %b)",
                            s, tag.t, verdict_data[s][9:0], tag.want, tag.care));
           model.note_verdict(s, cyc, verdict_data[s]);
+          if (keep_verdicts) begin
+            verdict_fill_at[s].push_back(tag.t);
+            verdict_value[s].push_back(verdict_data[s]);
+          end
           if (trace)
             $display("trace %0d: shard %0d verdict %h", cyc, s, verdict_data[s]);
         end
@@ -695,6 +710,7 @@ module mmp_tb;
   // waits for it, so program order holds between configuration and traffic.
   bit axi_busy;
   int axi_ready_delay;
+  longint axi_write_taken;
 
   task automatic axi_lock();
     while (!axiq.idle() || axi_busy)
@@ -795,6 +811,7 @@ module mmp_tb;
         if (op.mode == 2 && w_done && !aw_done)
           axi_awvalid = 1;
       end
+      axi_write_taken = s_cycle;
     end else begin
       axi_araddr = op.addr;
       axi_arprot = 3'($urandom);
@@ -831,7 +848,7 @@ module mmp_tb;
     end
     if (op.write) begin
       if (resp == OKAY)
-        model.apply_write(op.addr, op.data);
+        model.apply_write(op.addr, op.data, s_cycle);
       return;
     end
     if (resp != OKAY)
@@ -1224,6 +1241,34 @@ module mmp_tb;
       $display("trace %0d: rst_n high", cyc);
   endtask
 
+  // Both resets as the integration notes give them: asserted together, aresetn released
+  // first and rst_n six clk cycles later.
+  task automatic both_resets();
+    axi_flush();
+    @(negedge clk);
+    #0.137;
+    rst_n = 0;
+    aresetn = 0;
+    core_reset = 1;
+    axi_reset = 1;
+    core_reset_edges++;
+    clocks(RESET_SETTLE);
+    model.drop_unfinished();
+    model.reset_core();
+    intent.reset_core();
+    for (int s = 0; s < 4; s++)
+      tags[s].delete();
+    clocks(2);
+    #0.2;
+    aresetn = 1;
+    axi_reset = 0;
+    clocks(6);
+    #0.2;
+    rst_n = 1;
+    core_reset = 0;
+    core_reset_edges++;
+  endtask
+
   // tests
 
   `include "mmp_tb_tests.svh"
@@ -1246,6 +1291,8 @@ module mmp_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    keep_verdicts = 0;
+    ready_watch = 0;
     model = new();
     model.trace = trace;
     intent = new();

@@ -1465,6 +1465,8 @@
     for (int s = 0; s < 4; s++)
       gen_fills(s, 100, k);
     settle();
+
+    tap_first_reset();
   endtask
 
   // bist
@@ -1549,14 +1551,74 @@
     settle();
     check_state(0);
 
-    // a second bist on an idle block, ended through the register
+    // a second bist on an idle block, ended through the register, and a third started after it
     if (faulty == 0) begin
       bist_run(0, 0, 1, 0);
       expect_fresh_after_bist();
+      bist_restart();
     end
 
     // the held result read again through pause-ir and pause-dr
     bist_read_paused(faulty);
+  endtask
+
+  // The start bit is set again after a finished run, and each poll goes from Update-DR
+  // straight to Select-DR-Scan. A capture shows done as it stood two rising tck edges before
+  // the edge that leaves Capture-DR, so done may read 1 only where that point lies after the
+  // 3,224th clk edge from the load. One clk period is allowed for the resolution window.
+  task automatic bist_restart();
+    bit [799:0] out;
+    bit unused;
+    realtime load_ns;
+    realtime capture_ns;
+    realtime seen_ns;
+    realtime done_ns;
+    longint first_edge;
+    int polls;
+    tap_ir(4'b1000);
+    tap_step(1, 0, unused);
+    tap_dr_from_select(758, 800'b1, out, 1);
+    load_ns = $realtime - 0.001;
+    bist_active = 1;
+    first_edge = clk_edge_after(load_ns, 0);
+    done_ns = clk_edge_ps(first_edge + BIST_DONE_EDGES - 1) / 1000.0;
+
+    polls = 0;
+    do begin
+      tap_step(0, 0, unused);
+      tap_step(0, 0, unused);
+      capture_ns = $realtime - 0.001;
+      for (int i = 0; i < 758; i++)
+        tap_step(i == 757, i == 0, out[i]);
+      tap_step(1, 0, unused);
+      tap_step(1, 0, unused);
+      polls++;
+      seen_ns = capture_ns - 4 * tck_half_ns;
+      $display("bist restart: poll %0d captured %0.1f ns after the start bit, done %b, fail %b (done due at %0.1f ns)",
+               polls, capture_ns - load_ns, out[0], out[1], done_ns - load_ns);
+      if (out[0] && seen_ns + period_ns < done_ns)
+        fail($sformatf("bist restart: poll %0d reads done 1 from %0.1f ns after the start bit, before the run set it at %0.1f ns",
+                       polls, seen_ns - load_ns, done_ns - load_ns));
+      if (!out[0] && seen_ns > done_ns + 4 * tck_half_ns + period_ns)
+        fail($sformatf("bist restart: poll %0d reads done 0 from %0.1f ns after the start bit", polls, seen_ns - load_ns));
+    end while (!out[0] && polls < 3);
+    if (!out[0])
+      fail("bist restart: done never set");
+    if (polls < 2)
+      fail("bist restart: the first poll already read done");
+    if (out[1] !== 0)
+      fail("bist restart: fail flag set");
+    for (int m = 0; m < 84; m++)
+      if (out[2 + 9 * m + 8] !== 0)
+        fail($sformatf("bist restart: macro %0d failed at address %0d", m, out[2 + 9 * m +: 8]));
+
+    // ended through the register from select-dr-scan
+    model.step(1);
+    model.bist_clear();
+    intent.bist_clear();
+    tap_dr_from_select(758, 758'b0, out, 0);
+    clocks(8);
+    bist_active = 0;
   endtask
 
   task automatic test_bist_fault();
@@ -1816,7 +1878,84 @@
     end
     set_class(0, 1, 0, 0, 9);
 
+    rearm_in_flight();
     test_sweeps();
+  endtask
+
+  // A re-arm of slot 2 (class) or of its group 1 meets the fill B that trips it, with fill C of
+  // the slot right behind. Either B trips, its purge is raised and C is fenced, or the re-arm
+  // comes first and B is counted from an invalid entry without a trip. The model takes the
+  // order from B's answer. Edge offsets are B's acceptance less the AXI write's.
+  task automatic rearm_trial(bit group, int delay);
+    longint start;
+    longint b_at;
+    bit [4:0] b;
+    bit [4:0] c;
+    int offset;
+    bit purged;
+    string level;
+    level = group ? "group" : "class";
+    if (group)
+      case_start('1, 1);
+    else
+      case_start(1, 16'hFFFF);
+    presented_at[0][2] = -1;
+    presented_at[0][3] = -1;
+    case_fill_at(1, case_fill(1, 2, 0, 0), COUNTED, '1, 0, '1);
+    wait_fills_sent();
+    clocks(12);
+
+    keep_verdicts = 1;
+    verdict_fill_at[0].delete();
+    verdict_value[0].delete();
+    @(posedge aclk);
+    @(negedge clk);
+    start = cyc;
+    push_fill(0, case_fill(1, 2, 0, 0), 0, start + delay);
+    push_fill(0, case_fill(1, 2, 0, 0), 0, start + delay + 1);
+    model.open_rearm(0, group, group ? 1 : 2);
+    if (group)
+      rearm_group(0, 1);
+    else
+      rearm_class(0, 2);
+    axi_flush();
+    wait_fills_sent();
+    clocks(16);
+    keep_verdicts = 0;
+
+    if (verdict_value[0].size() != 2) begin
+      fail($sformatf("%s re-arm in flight: %0d verdicts for fills B and C", level, verdict_value[0].size()));
+      settle();
+      return;
+    end
+    b_at = verdict_fill_at[0][0];
+    b = verdict_value[0][0][4:0];
+    c = verdict_value[0][1][4:0];
+    offset = int'(b_at - axi_write_taken);
+    purged = presented_at[0][2] > b_at || (group && presented_at[0][3] > b_at);
+    $display("rearm in flight: %s re-arm, B accepted %0d edges after the write: B %b C %b, %s", level, offset, b, c,
+             purged ? "purge presented" : "no purge");
+    if (b[3]) begin
+      if (!purged)
+        fail($sformatf("%s re-arm at offset %0d: B tripped and no purge was presented", level, offset));
+      if (((c ^ FENCED) & FENCED_CARE) != 0)
+        fail($sformatf("%s re-arm at offset %0d: B tripped and C answered %b, not fenced", level, offset, c));
+    end else if (b !== COUNTED) begin
+      fail($sformatf("%s re-arm at offset %0d: B answered %b, neither tripped nor counted", level, offset, b));
+    end
+
+    // held purges in the fence bitmap, then counting after the acknowledge
+    check_state(0);
+    settle();
+    for (int i = 0; i < 3; i++)
+      push_fill(0, case_fill(1, 2, 0, 0));
+    settle();
+  endtask
+
+  task automatic rearm_in_flight();
+    for (int group = 0; group < 2; group++)
+      for (int delay = 0; delay < 8; delay++)
+        rearm_trial(group, delay);
   endtask
 
   // sweeps of shard 0 over slots, groups and counter ends, each from a fresh core
