@@ -121,8 +121,8 @@ RUN_STEP = @mkdir -p $(dir $(3)); start=$$(date +%s); $(1); status=$$?; \
 CI_TIMES := build/ci_times.txt
 # steps off the critical path run at a lower priority, so that the flows keep their cores
 CI_BACKGROUND := nice -n 10
-CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-bumps \
-            ci-equivalence ci-fourstate
+CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-chains \
+            ci-bumps ci-equivalence ci-fourstate
 .PHONY: ci-shard ci-release-shard ci-top $(CI_STEPS)
 
 ci:
@@ -156,6 +156,11 @@ ci-early-top: ci-top
 
 ci-floorplan: ci-top
 	$(call RUN_STEP,$(MAKE) -j1 -f scripts/check_floorplan.mk check-floorplan,floorplan,$(CI_TIMES))
+
+# the chain map of both routed levels: balance, hops, lockup latches and spares off the chains
+ci-chains: ci-top
+	$(call RUN_STEP,$(MAKE) -j1 -f scripts/check_chains.mk check-chains SHARD_STITCHED_DEF=build/mmp_shard/final.def \
+	  TOP_STITCHED_DEF=build/mmp_top/final.def CHAINS_OUT=build/ci_chains,chains,$(CI_TIMES))
 
 ci-bumps: ci-top
 	$(call RUN_STEP,$(BUMPS_CHECK),bumps,$(CI_TIMES))
