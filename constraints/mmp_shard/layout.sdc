@@ -17,3 +17,8 @@ set_output_delay {*}$outside -max 590 [get_ports {fill_ready verdict_valid verdi
 set_output_delay {*}$outside -max 540 [get_ports {firm_upd_valid[*] firm_upd_data[*] firm_purge_ready}]
 set_output_delay {*}$outside -max 420 [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata[*] cfg_rsp_error}]
 set_output_delay {*}$outside -max 540 [get_ports {bist_idle bist_done bist_fail bist_sdo}]
+
+# The top's lockup latches open at the falling edge on the spine's tree, about 100 ps after the
+# shard's register mean, so scan_in reaches the shard some 600 ps after that mean in the top's
+# func timing. The flow's scan budget left 190 um of weak wiring on one segment's input (run 623).
+set_input_delay {*}$outside -max 620 [get_ports {scan_in[*]}]
