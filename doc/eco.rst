@@ -46,10 +46,10 @@ share.
      - ``mmp_top``
    * - ``INVx2``
      - 8
-     - 2
+     - 1
    * - ``BUFx2``
      - 3
-     - 2
+     - 1
    * - ``NAND2x1``, ``NOR2x1``
      - 3 each
      - 1 each
@@ -61,7 +61,7 @@ share.
      - 1 each
    * - ``AO21x1``
      - 3
-     - 1
+     - none
    * - ``OA21x2``, ``AO22x1``
      - 1 each
      - none
@@ -89,7 +89,7 @@ distance to a cluster being that to its farthest spare), and every spare
 input that is not on a tie net. It fails on an untied input or clock pin, a
 cluster that lacks a kind, or a distance over 30 um.
 
-.. list-table:: Spares of the routed levels (run 622)
+.. list-table:: Spares of the routed levels (run 623)
    :header-rows: 1
 
    * - level
@@ -103,19 +103,17 @@ cluster that lacks a kind, or a distance over 30 um.
      - 1,360
      - 143.3 um2
      - 0.90%
-     - 29.94 um
+     - 24.78 um
    * - ``mmp_top``
-     - 56
-     - 1,008
-     - 107.8 um2
-     - 1.31%
-     - 86.41 um (fails)
+     - 71
+     - 994
+     - 118.0 um2
+     - 1.43%
+     - 25.93 um
 
-The top misses the reach. Its clusters anchored in the spine south of the
-membership SRAMs were moved to the die's south edge by detailed placement,
-since the spine's rows there were nearly full, and the east edge strip above
-y = 290 um has no cluster (run 622). Placing the clusters as fixed cells
-ahead of global placement would keep room for them; that is not done yet.
+The top's edge strips are about 2.3 um wide, so its clusters stand 40 um
+apart along them and hold one cell of each kind, which keeps the share near
+1% of its much smaller cell area.
 
 Making an ECO
 -------------

@@ -37,7 +37,7 @@ spare-picture:
 
 # Bad copies of the shard's DEF: an input taken off its tie net, the cells and tie nets of a whole
 # cluster deleted, one kind deleted from another cluster, and a component without a readable place.
-# Without cluster 4 the cells south-west of the macros lie 43 um from the nearest cluster in
+# Without cluster 4 the cells south-west of the macros lie 47 um from the nearest cluster in
 # build/mmp_shard/spares.def.
 SPARE_SELFTEST := $(SPARE_OUT)/selftest
 SPARE_SELFTEST_DEF ?= build/mmp_shard/spares.def
