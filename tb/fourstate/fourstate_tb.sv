@@ -217,14 +217,20 @@ module fourstate_tb;
     watching = 1'b1;
     $display("fourstate: %t: aresetn released, rst_n released six clk cycles later", $realtime);
 
-    // five tck edges with TMS high, then Run-Test/Idle with tck running
-    tck_run = 1'b1;
-    repeat (5)
+    // Five tck edges with TMS high, then Run-Test/Idle with tck running. The controller has no
+    // reset, and in gates an unknown state stays unknown under TMS, so the netlist run keeps tck
+    // stopped (+tck_stopped).
+    if ($test$plusargs("tck_stopped")) begin
+      $display("fourstate: %t: +tck_stopped, the TAP is not clocked", $realtime);
+    end else begin
+      tck_run = 1'b1;
+      repeat (5)
+        @(posedge tck);
+      @(negedge tck);
+      tms = 1'b0;
       @(posedge tck);
-    @(negedge tck);
-    tms = 1'b0;
-    @(posedge tck);
-    $display("fourstate: %t: TAP reset by TMS, tck running in Run-Test/Idle", $realtime);
+      $display("fourstate: %t: TAP reset by TMS, tck running in Run-Test/Idle", $realtime);
+    end
 
     // every shard takes fills once the core reset has passed
     cycle = 0;
