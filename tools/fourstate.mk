@@ -34,14 +34,15 @@ endef
 fourstate-rtl:
 	$(call simulate,$(RTL_SOURCES),rtl)
 
-# the netlists start from X in every flop, with the kit's cell models and no timing
+# the netlists start from X in every flop, with the kit's cell models and no timing. tck stays
+# stopped, since the TAP's controller has no reset and its gates keep an unknown state unknown.
 $(FOURSTATE_BUILD)/cells.v: tb/scan/cell_models.py
 	@mkdir -p $(FOURSTATE_BUILD)
 	$(PYTHON) tb/scan/cell_models.py --models $(CELL_MODELS) --out $@
 
 ifneq ($(wildcard $(TOP_NETLIST)),)
 fourstate-netlist: $(FOURSTATE_BUILD)/cells.v $(SHARD_NETLIST)
-	$(call simulate,$(FOURSTATE_BUILD)/cells.v $(TOP_NETLIST) $(SHARD_NETLIST),netlist,-nospecify)
+	$(call simulate,$(FOURSTATE_BUILD)/cells.v $(TOP_NETLIST) $(SHARD_NETLIST),netlist,-nospecify +tck_stopped)
 else
 fourstate-netlist:
 	@echo "netlist: no $(TOP_NETLIST) yet, the netlist run is left out"
