@@ -14,7 +14,7 @@ LOOP = re.compile(r"^([ \t]*)for \(genvar (\w+) = 0; \w+ < (\w+); \w+\+\+\) begi
 
 # the register layout that the table assumes, as the RTL writes it
 LAYOUT = {
-    "rtl/top/mmp_tap.sv": ["{bist_results, bist_fail, done_tck}", "localparam int DR_BITS = 758;"],
+    "rtl/top/mmp_tap.sv": ["{bist_results, bist_fail, done_captured}", "localparam int DR_BITS = 758;"],
     "rtl/top/top_bist_ctrl.sv": ["assign results = {chain_results, top_results};",
                                  "{macro_fail[j], macro_fail_addr[8*j +: 8]}"],
     "rtl/shard/shard_bist_ctrl.sv": ["{macro_fail[j], macro_fail_addr[8*j +: 8]}", "assign bist_sdo = sr[0];"],
