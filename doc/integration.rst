@@ -13,6 +13,18 @@ its supply, IR and sign-off figures are of that layout (runs 605 and 606), and i
 and scan figures are those of run 603. The rebuild kept the floorplan and pins, and its
 placement and tree were made again from the same scripts.
 
+Release 1.2 keeps release 1.1's outline, pins, pin order and LEF shapes of
+both levels, which each level's ``[frozen]`` check holds against release
+1.1's routed layout. Its views, SPEF and constraint files are new, since both
+levels were laid out again: spare-cell clusters sit over the free rows of
+both levels (``doc/eco.rst``), and the RTL holds three mends (a re-arm that
+meets a trip in flight, the first BIST poll after a restart, and the TAP's
+first reset by TMS). The TAP now acts on ``test_mode`` and the BIST start bit
+only after Test-Logic-Reset since ``rst_n``, so the test program resets the
+TAP by TMS before it loads BIST or SCAN. The reference pins of the delivered
+constraint files are named in each file's comments. The figures below are
+release 1.1's unless a run of release 1.2 (run 623) is named.
+
 Views
 -----
 

@@ -32,3 +32,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 621-spares-and-margins,mmp_top,slack,-0.1639,-6.4780,,,,,,,ffb5ad3,2026-12-24
 622-release-1.2-layouts,mmp_shard,signoff,0.0226,0.0000,0.0149,0,0,16044.0,93838,113578,ffb5ad3,2026-12-24
 622-release-1.2-layouts,mmp_top,slack,-0.1053,-2.8290,0.0050,,,,,,ffb5ad3,2026-12-24
+623-release-1.2-closure,mmp_shard,slack,0.0144,0.0000,0.0155,,,16138.3,,,9f3a74d,2026-12-25
+623-release-1.2-closure,mmp_top,slack,0.0052,0.0000,0.0040,,,8372.6,,,9f3a74d,2026-12-25
+623-release-1.2-closure,mmp_top,slack,0.0116,0.0000,-0.0003,,,,,,,2026-12-25
