@@ -188,9 +188,10 @@ MD5 ``e86d00f2``), with the shard's pass above, passed every check but
 The TAP's two new registers for the mends (the done hold and the flag of a
 Test-Logic-Reset since ``rst_n``) added 24 endpoints under the crossing
 exceptions, and the figure recorded before this run came from ``--only
-placement,routing,power,ir,slack``, which leaves ``exceptions`` out. ``--only
-exceptions --record`` then wrote 6,152 to runs/signoff.csv; the whole run was
-not made again. Top figures: setup +5.2 ps, hold +4.0 ps, IR drop 1.53% on
+placement,routing,power,ir,slack``, which leaves ``exceptions`` out. A run of
+``--only exceptions --record`` to record it was stopped after 38 minutes
+without its verdict, so runs/signoff.csv still holds 6,128 and
+``mmp_top:record`` is listed in signoff/pending. Top figures: setup +5.2 ps, hold +4.0 ps, IR drop 1.53% on
 VDD, 643.6 mW on the TT workload, mutants 26/30 and 19/20.
 
 Beside the whole runs, on the same layouts: the final checks (chain map,
