@@ -24,8 +24,16 @@ RELEASE_BASE_COMMIT := 00c477c
 RELEASE_BASE := build/release-1.1
 # The top synthesizes against release 1.1's shard views, so its shard is built first.
 .PHONY: release-base-shard release-base-worktree
+# A worktree whose checkout was laid anew (its .git names a gone repository) is added again,
+# keeping its build folder, whose stages rerun only where their inputs' content changed.
 release-base-worktree:
-	@if [ ! -e $(RELEASE_BASE)/.git ]; then git worktree prune; git worktree add --detach $(RELEASE_BASE) $(RELEASE_BASE_COMMIT); fi
+	@if ! { test -e $(RELEASE_BASE)/.git && git -C $(RELEASE_BASE) rev-parse --git-dir >/dev/null 2>&1; }; then \
+	  git worktree prune; \
+	  if [ -d $(RELEASE_BASE) ]; then rm -rf $(RELEASE_BASE).stale; mv $(RELEASE_BASE) $(RELEASE_BASE).stale; fi; \
+	  git worktree add --detach $(RELEASE_BASE) $(RELEASE_BASE_COMMIT); \
+	  if [ -d $(RELEASE_BASE).stale/build ]; then mv $(RELEASE_BASE).stale/build $(RELEASE_BASE)/build; fi; \
+	  rm -rf $(RELEASE_BASE).stale; \
+	fi
 	test "$$(git -C $(RELEASE_BASE) rev-parse --short=7 HEAD)" = $(RELEASE_BASE_COMMIT)
 
 release-base-shard: release-base-worktree
