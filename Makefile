@@ -28,8 +28,8 @@ RELEASE_BASE := build/release-1.1
 # keeping its build folder, whose stages rerun only where their inputs' content changed.
 release-base-worktree:
 	@if ! { test -e $(RELEASE_BASE)/.git && git -C $(RELEASE_BASE) rev-parse --git-dir >/dev/null 2>&1; }; then \
-	  git worktree prune; \
 	  if [ -d $(RELEASE_BASE) ]; then rm -rf $(RELEASE_BASE).stale; mv $(RELEASE_BASE) $(RELEASE_BASE).stale; fi; \
+	  git worktree prune; \
 	  git worktree add --detach $(RELEASE_BASE) $(RELEASE_BASE_COMMIT); \
 	  if [ -d $(RELEASE_BASE).stale/build ]; then mv $(RELEASE_BASE).stale/build $(RELEASE_BASE)/build; fi; \
 	  rm -rf $(RELEASE_BASE).stale; \
