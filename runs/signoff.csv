@@ -20,7 +20,7 @@ mmp_top,bench_workload_start_ns,2414
 mmp_top,cell_area_um2,8372.58
 mmp_top,core_area_um2,198281
 mmp_top,die_area_um2,198281
-mmp_top,excepted_endpoints,6128
+mmp_top,excepted_endpoints,6152
 mmp_top,exceptions,16
 mmp_top,hold_slack_ns,0.004
 mmp_top,max_delays_ns,0.909
