@@ -17,8 +17,10 @@ SRC_tb_shard_rearm := $(SRAM) $(CELLS) $(RTL)/common/clock_gate.sv $(wildcard $(
 # Icarus does not read the shard's RTL, so the shard's own bench runs in Verilator only
 FOUR_STATE_BENCHES := tb_sram tb_shard_bist tb_top_bist tb_tap tb_common
 BENCHES := $(FOUR_STATE_BENCHES) tb_shard_rearm
-DESIGN := $(SRAM) $(SYNC) $(RTL)/common/clock_gate.sv $(RTL)/shard/shard_bist_ctrl.sv \
-	$(RTL)/top/top_bist_ctrl.sv $(RTL)/top/mmp_tap.sv
+# the RTL that synthesis reads: the macros are black boxes from their Liberty, as in the flow
+DESIGN := $(RTL)/common/bist_march.sv $(wildcard $(RTL)/common/sram_*.sv) $(SYNC) \
+	$(RTL)/common/clock_gate.sv $(RTL)/shard/shard_bist_ctrl.sv $(RTL)/top/top_bist_ctrl.sv $(RTL)/top/mmp_tap.sv
+MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_64x256 fakeram_256x128
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 IVERILOG_FLAGS := -g2012
@@ -48,11 +50,11 @@ four_state_%:
 
 lint:
 	@mkdir -p $(BUILD)
-	verilator --lint-only -Wall --top-module sram_1r1w_128x64 $(SRAM)
-	verilator --lint-only -Wall --top-module sram_1r1w_64x64 $(SRAM)
-	verilator --lint-only -Wall --top-module sram_1rw_256x32 $(SRAM)
-	verilator --lint-only -Wall --top-module sram_1rw_64x256 $(SRAM)
-	verilator --lint-only -Wall --top-module sram_1rw_256x128 $(SRAM)
+	verilator --lint-only -Wall --top-module sram_1r1w_128x64 $(ROOT)/tb/unit/models.vlt $(SRAM)
+	verilator --lint-only -Wall --top-module sram_1r1w_64x64 $(ROOT)/tb/unit/models.vlt $(SRAM)
+	verilator --lint-only -Wall --top-module sram_1rw_256x32 $(ROOT)/tb/unit/models.vlt $(SRAM)
+	verilator --lint-only -Wall --top-module sram_1rw_64x256 $(ROOT)/tb/unit/models.vlt $(SRAM)
+	verilator --lint-only -Wall --top-module sram_1rw_256x128 $(ROOT)/tb/unit/models.vlt $(SRAM)
 	verilator --lint-only -Wall --top-module shard_bist_ctrl $(RTL)/shard/shard_bist_ctrl.sv
 	verilator --lint-only -Wall --top-module top_bist_ctrl $(SYNC) $(RTL)/top/top_bist_ctrl.sv
 	verilator --lint-only -Wall --top-module mmp_tap $(SYNC) $(CELLS) $(RTL)/top/mmp_tap.sv
@@ -60,10 +62,11 @@ lint:
 	verilator --lint-only -Wall --top-module sync_2ff $(RTL)/common/sync_2ff.sv
 	verilator --lint-only -Wall --top-module reset_sync $(RTL)/common/reset_sync.sv
 
-# kit cells as black boxes from the platform's Liberty
+# kit cells and macros as black boxes from the platform's Liberty
 LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 read:
 	@mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/read.log -p "read_liberty -lib $(LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
 		read_liberty -lib $(LIBERTY)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz; \
+		$(foreach macro,$(MACROS),read_liberty -lib $(LIBERTY)/$(macro).lib;) \
 		read_slang $(DESIGN); hierarchy -check"
