@@ -129,7 +129,7 @@ RUN_STEP = @mkdir -p $(dir $(3)); start=$$(date +%s); $(1); status=$$?; \
 CI_TIMES := build/ci_times.txt
 # steps off the critical path run at a lower priority, so that the flows keep their cores
 CI_BACKGROUND := nice -n 10
-CI_STEPS := ci-function ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-chains \
+CI_STEPS := ci-function ci-unit ci-routed-shard ci-early-shard ci-routed-top ci-early-top ci-floorplan ci-chains \
             ci-bumps ci-equivalence ci-fourstate
 .PHONY: ci-shard ci-release-shard ci-top $(CI_STEPS)
 
@@ -140,6 +140,10 @@ ci:
 
 ci-function:
 	$(call RUN_STEP,$(CI_BACKGROUND) $(MAKE) -j1 function,function,$(CI_TIMES))
+
+# lint, synthesis read and unit benches of the wrappers, BIST controllers and TAP
+ci-unit:
+	$(call RUN_STEP,$(CI_BACKGROUND) $(MAKE) -j1 unit,unit,$(CI_TIMES))
 
 ci-shard:
 	$(call RUN_STEP,$(MAKE) -j1 -f tools/flow.mk final,flow-shard,$(CI_TIMES))
