@@ -23,7 +23,7 @@ first reset by TMS). The TAP now acts on ``test_mode`` and the BIST start bit
 only after Test-Logic-Reset since ``rst_n``, so the test program resets the
 TAP by TMS before it loads BIST or SCAN. The reference pins of the delivered
 constraint files are named in each file's comments. The figures below are
-release 1.1's unless a run of release 1.2 (run 623) is named.
+release 1.1's unless a run of release 1.2 (runs 623 and 624) is named.
 
 Views
 -----
@@ -257,28 +257,28 @@ leaves of the 3% is the chip's.
      - run
    * - shard, fed at its M6 pins
      - 0.5%
-     - 0.24% / 0.25%
-     - 0.23% / 0.25%
-     - 604, 603
+     - 0.31% / 0.25%
+     - 0.31% / 0.25%
+     - 624
    * - top, with the four shards' current
      - 2.0%
      - 1.53% / 1.47%
      - 1.49% / 1.44%
-     - 605, 606
+     - 624
    * - sum
      - 2.5%
-     - 1.77% / 1.72%
-     - 1.72% / 1.69%
+     - 1.84% / 1.73%
+     - 1.80% / 1.69%
      -
    * - sum at 1.2 times the power
      - 3.0%
-     - 2.12% / 2.07%
-     - 2.06% / 2.03%
+     - 2.21% / 2.07%
+     - 2.16% / 2.03%
      -
    * - left to the chip at 1.2 times, worse rail
      -
-     - 0.88 points
-     - 0.94 points
+     - 0.79 points
+     - 0.84 points
      -
 
 Clocks
@@ -492,11 +492,13 @@ Run 610 rebuilt both levels from the RTL and gave the same layouts as runs
 
 Other items stay open or rest on estimates:
 
-- The DRC deck ran on 404 of the top's 2,016 windows (run 606) and on three draws of 89 of the
-  shard's 441 windows (run 604 and runs with ``--seed 2`` and ``--seed 3``), so the rest of each die was not
-  checked by it.
+- On the 1.2 layouts the DRC deck ran on the sign-off's own draws only: 89 of the shard's 441
+  windows and 404 of the top's 2,016 (run 624), so the rest of each die was not checked by it.
+  Release 1.1's layouts were checked in all 441 shard windows and 1,559 top windows (runs 614,
+  616 and 619).
 - The shard passes DRC with 78,407 markers in the 12 rules that stock blocks break too (run 604).
-- Top setup slack is +1.2 ps at SS (run 606), the smallest margin of the design.
+- Top setup slack is +5.2 ps at SS and top hold slack +4.0 ps at FF in release 1.2 (run 624),
+  the smallest margins of the design (release 1.1: +1.2 ps setup, run 606).
 - The SRAMs have typical views only, so slack on paths into and out of them, and their power,
   are estimates.
 - The flat timing did not compare the shards' internal hold with the shard's own sign-off.
