@@ -144,6 +144,31 @@ passed. The layout pictures of run 623 (``runs/img/623-shard-spares.png``,
 lock`` in the working copy passed (``LOCK PASS``, none of the 2 locked files
 missing or changed).
 
+After the release commit
+------------------------
+
+``make unit``, which CI did not run, failed in its lint step on the macro
+models' width warnings and in its read step, where Yosys cannot elaborate
+the models' ``$value$plusargs``. The lint now waives the models by a
+Verilator configuration file (``tb/unit/models.vlt``) and the read step takes
+the macros from their Liberty, as synthesis does; both steps still fail on a
+width fault in the RTL and on a missing module or macro view (tried on copies).
+``make unit`` passes, in 96 s from an empty build folder, and CI runs it
+beside the function checks (commit ``03a016e``). No design file changed.
+
+A CI trial on a clean clone of ``03a016e``, alone on the machine, with an
+empty ``HOME``, passed in 2,179 s:
+
+.. code-block:: text
+
+   unit passed from 18:22:45, 96 s
+   flow-shard passed from 18:22:45, 438 s
+   release-shard passed from 18:22:45, 459 s
+   flow-top passed from 18:30:24, 948 s
+   function passed from 18:22:45, 1470 s
+   routed-top passed from 18:46:12, 771 s
+   ci: passed in 2179 s
+
 The scan outputs in flat timing
 -------------------------------
 
