@@ -45,7 +45,8 @@ TOP_SETTINGS := DESIGN BUILD PLATFORM_DIR THREADS SYNTH_DIR SDC_FILE RTL_FILES R
                 TAP_CELL TAP_DISTANCE BUMP_PITCH BUMP_SIZE BUMP_OFFSET SCAN_SKIP_CLOCKS \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_SETTINGS \
                 SHARD_SS_LIB SHARD_FF_LIB CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ARGS \
-                TRUNK_BUFFER TAP_BUFFER BALANCE_BUFFER PORT_BUFFER SRAM_CLOCK_BUFFER CLOCK_PIN_OFFSET CLOCK_OFFSET_LIMIT \
+                TRUNK_BUFFER NORTH_TRUNK_BUFFER TAP_BUFFER TAP_BUFFERS BALANCE_BUFFER PORT_BUFFER SRAM_CLOCK_BUFFER CLOCK_PIN_OFFSET \
+                CLOCK_OFFSET_LIMIT CLOCK_OFFSET_GUARD CLOCK_SHARD_AIM SHARD_SS_PORTS SHARD_FF_PORTS \
                 HOLD_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN GRT_HOLD_SLACK_MARGIN ROUTING_ADJUSTMENT RCX_RULES FILL_CELLS ROUTED_REPAIR_TCL \
                 SPARE_PREFIX SPARE_PITCH SPARE_REACH SPARE_STEP SPARE_CELLS SPARE_FLOPS SPARE_TIE_LOW SPARE_TIE_FANOUT
 export $(TOP_SETTINGS) MAX_HOLD_BUFFER_PCT MAX_SLVT_PCT
@@ -100,7 +101,7 @@ previous_final := $(BUILD)/fill.odb
 # What a stage reads besides its script, the configuration, the constraints, the LEFs and the
 # settings. The shard's timing views are read from global placement on, and the tree is built
 # to the insertion delay that they give at each corner.
-SHARD_VIEWS_READ := $(SHARD_SS_LIB) $(SHARD_FF_LIB)
+SHARD_VIEWS_READ := $(SHARD_SS_LIB) $(SHARD_FF_LIB) $(SHARD_SS_PORTS) $(SHARD_FF_PORTS)
 inputs_global_place := flow/scan/chains.tcl flow/scan/stitch_top.tcl $(SHARD_VIEWS_READ)
 $(foreach stage,resize detail_place repair cts grt fill final,$(eval inputs_$(stage) := $(SHARD_VIEWS_READ)))
 inputs_spares := flow/spares.tcl $(SHARD_VIEWS_READ)
@@ -138,12 +139,17 @@ top-clock-report: $(BUILD)/$(CLOCK_REPORT_SOURCE).odb $(TOP_SCRIPTS)clock_report
 	  $(LAYPNR) -threads $(THREADS) -no_init -exit $(TOP_SCRIPTS)clock_report.tcl > $(LOGS)/clock_report_$(CLOCK_REPORT_SOURCE).log 2>&1; \
 	  status=$$?; cat $(CLOCK_REPORT) 2>/dev/null || tail -20 $(LOGS)/clock_report_$(CLOCK_REPORT_SOURCE).log; exit $$status
 
-# the placed top has no tree and the check must say so
-top-clock-report-selftest: $(BUILD)/repair.odb
+# the placed top has no tree, and shard port registers 56 ps later than the views give must fail
+top-clock-report-selftest: $(BUILD)/repair.odb $(BUILD)/cts.odb
 	@! $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 top-clock-report CLOCK_REPORT_SOURCE=repair \
 	  CLOCK_REPORT=$(REPORTS)/clock_selftest.txt > $(LOGS)/clock_report_selftest.log 2>&1
 	@grep -q '^FAIL clk has no tree' $(REPORTS)/clock_selftest.txt
 	@echo "top-clock-report-selftest: the check failed on the placed top as expected"
+	@! $(MAKE) --no-print-directory -f tools/top.mk TOP_FLOW=1 top-clock-report CLOCK_REPORT_SOURCE=cts \
+	  SHARD_SS_PORTS=tests/cases/shard_ports_late.ports CLOCK_REPORT=$(REPORTS)/clock_selftest_late.txt \
+	  > $(LOGS)/clock_report_selftest_late.log 2>&1
+	@grep -q '^FAIL u_shard0 port registers .* at SS' $(REPORTS)/clock_selftest_late.txt
+	@echo "top-clock-report-selftest: port registers 56 ps late at SS failed as expected"
 
 # Abstract, timing views and parasitics of the routed top for the chip, one session a corner. The
 # shard's views of the same corner are read in each.
