@@ -60,25 +60,23 @@ if {!$built} {
   finish
 }
 
-# shard port registers against the spine registers' mean
+# shard port registers against the spine registers' mean, from the latencies of the shard's views
 set mean [spine_mean]
 line [format "spine registers' mean arrival: %.1f ps at SS, %.1f ps at FF" [dict get $mean SS] [dict get $mean FF]]
-set insertion [dict create SS [view_insertion $::env(SHARD_SS_LIB)] FF [view_insertion $::env(SHARD_FF_LIB)]]
-line [format "shard view insertion delay: %.1f ps at SS, %.1f ps at FF" [dict get $insertion SS] [dict get $insertion FF]]
-line [format "%-9s %9s %9s %9s %9s %9s %9s" shard "pin SS" "pin FF" "regs SS" "regs FF" "off SS" "off FF"]
+set latencies [dict create SS [port_latencies $::env(SHARD_SS_PORTS)] FF [port_latencies $::env(SHARD_FF_PORTS)]]
+line [format "shard port register latency: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+  {*}[dict get $latencies SS] {*}[dict get $latencies FF]]
+line [format "%-9s %-22s %9s %9s %17s %17s" shard tap "pin SS" "pin FF" "registers SS" "registers FF"]
 foreach shard {u_shard0 u_shard1 u_shard2 u_shard3} {
-  set offsets [shard_offsets $shard $mean $insertion]
-  set pin {}
+  set window [shard_window $shard $mean $latencies]
+  line [format "%-9s %-22s %9.1f %9.1f %+8.1f %+8.1f %+8.1f %+8.1f" $shard \
+    [[[$block findInst clk_tap_$shard] getMaster] getName] [arrival clk $shard/clk SS] [arrival clk $shard/clk FF] \
+    {*}[dict get $window SS] {*}[dict get $window FF]]
   foreach corner {SS FF} {
-    dict set pin $corner [arrival clk $shard/clk $corner]
-  }
-  line [format "%-9s %9.1f %9.1f %9.1f %9.1f %+9.1f %+9.1f" $shard [dict get $pin SS] [dict get $pin FF] \
-    [expr {[dict get $pin SS] + [dict get $insertion SS]}] [expr {[dict get $pin FF] + [dict get $insertion FF]}] \
-    [dict get $offsets SS] [dict get $offsets FF]]
-  foreach corner {SS FF} {
-    set offset [dict get $offsets $corner]
-    check [expr {abs($offset) <= $::env(CLOCK_OFFSET_LIMIT)}] \
-      [format "%s port registers %+.1f ps from the spine's mean at %s (limit %s ps)" $shard $offset $corner $::env(CLOCK_OFFSET_LIMIT)]
+    lassign [dict get $window $corner] earliest latest
+    check [expr {max(abs($earliest), abs($latest)) <= $::env(CLOCK_OFFSET_LIMIT)}] \
+      [format "%s port registers %+.1f to %+.1f ps from the spine's mean at %s (limit %s ps)" \
+        $shard $earliest $latest $corner $::env(CLOCK_OFFSET_LIMIT)]
   }
 }
 

@@ -172,6 +172,29 @@ proc shard_offsets {shard mean insertion} {
   return $offsets
 }
 
+# earliest and latest clock latency of the shard's port registers at one corner, from its views
+proc port_latencies {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {registers (\d+) earliest ([-0-9.]+) latest ([-0-9.]+)} $text -> count earliest latest] || $count == 0} {
+    error "$file gives no port register latencies"
+  }
+  list $earliest $latest
+}
+
+# earliest and latest port register of a shard against the spine registers' mean, at SS and FF
+proc shard_window {shard mean latencies} {
+  set window {}
+  foreach corner {SS FF} {
+    set pin [arrival clk $shard/clk $corner]
+    lassign [dict get $latencies $corner] earliest latest
+    dict set window $corner [list [expr {$pin + $earliest - [dict get $mean $corner]}] \
+      [expr {$pin + $latest - [dict get $mean $corner]}]]
+  }
+  return $window
+}
+
 proc pin_xy {iterm} {
   lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
   list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
@@ -267,18 +290,46 @@ proc mean_of {clock} {
 
 # Every register behind a chain moves with the clock buffer after it, so a mean follows that pin
 # while the chain changes, and the registers need not be timed again.
-proc spine_lag {} {
+# Room left by the shard whose port registers lie latest, as the distance of their mean from the
+# aim, at SS and FF, with the spine's mean followed through its tap while its chain changes.
+proc spine_room {} {
   set shift [moved $::balance(spine_start) clk_tap_spine/Y clk]
-  set lag {}
+  set room {}
   foreach corner {SS FF} {
     set mean [expr {[dict get $::balance(mean) $corner] + [dict get $shift $corner]}]
-    set latest -inf
+    lassign [dict get $::balance(ports) $corner] earliest latest
+    set centre -inf
     foreach shard {u_shard0 u_shard1 u_shard2 u_shard3} {
-      set latest [expr {max($latest, [arrival clk $shard/clk $corner] + [dict get $::balance(insertion) $corner])}]
+      set centre [expr {max($centre, [arrival clk $shard/clk $corner] + ($earliest + $latest) / 2 - $mean)}]
     }
-    dict set lag $corner [expr {$mean - $latest}]
+    dict set room $corner [expr {$::env(CLOCK_SHARD_AIM) - $centre}]
   }
-  return $lag
+  return $room
+}
+
+# The north shards hang from the trunk with no chain, so the spine waits until no shard's port
+# registers lie past the aim at either corner, and is then made as early as that allows.
+proc fit_spine {} {
+  set tap [[ord::get_db_block] findInst clk_tap_spine]
+  set room [spine_room]
+  for {set count 0} {$count < 60 && min([dict get $room SS], [dict get $room FF]) < 0} {incr count} {
+    delay_input $tap clk_balance_spine
+    set room [spine_room]
+  }
+  for {} {$count < 60} {incr count} {
+    set driver [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match clk_balance_spine* [$driver getName]]} {
+      break
+    }
+    undo_delay $driver
+    set next [spine_room]
+    if {min([dict get $next SS], [dict get $next FF]) < 0} {
+      delay_input $tap clk_balance_spine
+      break
+    }
+    set room $next
+  }
+  return $room
 }
 
 proc shard_lag {shard} {
@@ -294,10 +345,12 @@ proc aclk_lag {root} {
   return $lag
 }
 
-# The shards' port registers, at the insertion delay of their views, and the aclk registers are
-# brought to the spine registers' mean at SS and FF. Shards that come late hold the spine tap back
-# first. A view written before the shard's own tree has no insertion delay, and its clock pin
-# carries the shard's whole clock net, so there is nothing to balance to and the stage stops.
+# The shards' port registers and the aclk registers are brought to the spine registers' mean at SS
+# and FF. Shards that come late hold the spine tap back first, the chains then bring each shard
+# to the mean at the insertion delay of its view, and the taps fit each shard's port registers
+# within the limit. A view written before the shard's own tree has no insertion delay, and its
+# clock pin carries the shard's whole clock net, so there is nothing to balance to and the stage
+# stops.
 proc hand_made_clock_buffers {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -318,8 +371,10 @@ proc balance_clocks {} {
   set ::balance(mean) [mean_of clk]
   puts [format "balance: spine registers' mean %.1f ps at SS, %.1f ps at FF" [dict get $::balance(mean) SS] [dict get $::balance(mean) FF]]
 
+  set ::balance(ports) [dict create SS [port_latencies $::env(SHARD_SS_PORTS)] FF [port_latencies $::env(SHARD_FF_PORTS)]]
+  set limit [expr {$::env(CLOCK_OFFSET_LIMIT) - $::env(CLOCK_OFFSET_GUARD)}]
   set ::balance(spine_start) [moved {SS 0 FF 0} clk_tap_spine/Y clk]
-  set lag [adjust_chain [$block findInst clk_tap_spine] clk_balance_spine spine_lag]
+  fit_spine
   set shift [moved $::balance(spine_start) clk_tap_spine/Y clk]
   foreach corner {SS FF} {
     dict set ::balance(mean) $corner [expr {[dict get $::balance(mean) $corner] + [dict get $shift $corner]}]
@@ -331,6 +386,14 @@ proc balance_clocks {} {
     set after [adjust_chain [$block findInst clk_tap_$shard] clk_balance_$shard [list shard_lag $shard]]
     puts [format "balance: %s port registers %+.1f ps at SS, %+.1f ps at FF (before %+.1f, %+.1f)" $shard \
       [dict get $after SS] [dict get $after FF] [dict get $before SS] [dict get $before FF]]
+  }
+
+  # The chains move a shard in steps of about 22 ps at SS, and its port registers spread over some
+  # 35 ps within a 60 ps window, so each shard tap takes the buffer whose window fits the limit at
+  # both corners with its middle nearest the aim.
+  set ::balance(spine_reference) [moved {SS 0 FF 0} clk_tap_spine/Y clk]
+  foreach shard {u_shard0 u_shard1 u_shard2 u_shard3} {
+    trim_tap $shard $limit
   }
 
   set root [[lindex [[[$block findBTerm aclk] getNet] getITerms] 0] getInst]
@@ -351,6 +414,83 @@ proc balance_clocks {} {
 
   # trunk, taps, balance and SRAM clock buffers keep their sizes and places through repair
   set_dont_touch [hand_made_clock_buffers]
+}
+
+# the spine registers' mean as it stands, after the trims have moved the trunk's loads
+proc current_mean {} {
+  set shift [moved $::balance(spine_reference) clk_tap_spine/Y clk]
+  set mean {}
+  foreach corner {SS FF} {
+    dict set mean $corner [expr {[dict get $::balance(mean) $corner] + [dict get $shift $corner]}]
+  }
+  return $mean
+}
+
+# how far the mean of a window's ends lies from the aim at the worse corner
+proc aim_distance {window} {
+  set distance 0.0
+  foreach corner {SS FF} {
+    lassign [dict get $window $corner] earliest latest
+    set distance [expr {max($distance, abs(($earliest + $latest) / 2 - $::env(CLOCK_SHARD_AIM)))}]
+  }
+  return $distance
+}
+
+# how far a window reaches past the limit at the worse corner; negative when inside
+proc window_excess {window limit} {
+  set excess -inf
+  foreach corner {SS FF} {
+    lassign [dict get $window $corner] earliest latest
+    set excess [expr {max($excess, $latest - $limit, -$limit - $earliest)}]
+  }
+  return $excess
+}
+
+# A shard tap tries its chain as it stands, one balance buffer shorter and one longer, each with
+# every tap buffer, and keeps the best.
+proc trim_tap {shard limit} {
+  set tap [[ord::get_db_block] findInst clk_tap_$shard]
+  $tap setPlacementStatus PLACED
+  set chain clk_balance_$shard
+  set best ""
+  foreach step {0 -1 1} {
+    set driver [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    if {$step == -1} {
+      if {![string match $chain* [$driver getName]]} {
+        continue
+      }
+      undo_delay $driver
+    } elseif {$step == 1} {
+      delay_input $tap $chain
+    }
+    foreach name $::env(TAP_BUFFERS) {
+      $tap swapMaster [[ord::get_db] findMaster $name]
+      refresh_parasitics
+      set window [shard_window $shard [current_mean] $::balance(ports)]
+      set key [list [expr {max([window_excess $window $limit], 0.0)}] [aim_distance $window]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] - 0.05 || \
+          ([lindex $key 0] < [lindex $best_key 0] + 0.05 && [lindex $key 1] < [lindex $best_key 1])} {
+        set best [list $step $name]
+        set best_key $key
+      }
+    }
+    if {$step == -1} {
+      delay_input $tap $chain
+    } elseif {$step == 1} {
+      undo_delay [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    }
+  }
+  lassign $best step name
+  if {$step == -1} {
+    undo_delay [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+  } elseif {$step == 1} {
+    delay_input $tap $chain
+  }
+  $tap swapMaster [[ord::get_db] findMaster $name]
+  refresh_parasitics
+  set window [shard_window $shard [current_mean] $::balance(ports)]
+  puts [format "balance: %s tap %s, chain %+d, port registers %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+    $shard $name $step {*}[dict get $window SS] {*}[dict get $window FF]]
 }
 
 proc save_stage {} {

@@ -94,14 +94,26 @@ THREADS := 4
 
 # clock trees: a trunk up the spine from the clk pin, with a tap for the spine's registers and one
 # for each shard. The shard taps are delayed until each shard's port registers, at the insertion
-# delay of its view, meet the spine registers' mean arrival at SS and FF.
+# delay of its view, meet the spine registers' mean arrival at SS and FF, and each shard tap then
+# takes the buffer that puts all its port registers within the limit less the guard at both
+# corners. The balance chains are SLVT, whose delay scales from FF to SS as the trunk and the
+# shards' own trees do (LVT chains left the north shards 13 ps late at FF, run 624).
 CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+NORTH_TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
 TAP_BUFFER := BUFx12_ASAP7_75t_L
-BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+TAP_BUFFERS := $(foreach size,4 6f 8 10 12 12f 16f 24,$(foreach vt,SL L R,BUFx$(size)_ASAP7_75t_$(vt)))
+BALANCE_BUFFER := BUFx4_ASAP7_75t_SL
+SHARD_SS_PORTS := $(SHARD_VIEWS)/mmp_shard_SS.ports
+SHARD_FF_PORTS := $(SHARD_VIEWS)/mmp_shard_FF.ports
 PORT_BUFFER := BUFx4_ASAP7_75t_R
 CLOCK_OFFSET_LIMIT := 30
+CLOCK_OFFSET_GUARD := 1
+# The shards' port registers are centred 5 ps ahead of the spine registers' mean. The north
+# shards' scan outputs leave half a cycle late through the shards' lockup latches and cross the die
+# to the south edge, and the links into the shards had some 30 ps of setup to give (run 625).
+CLOCK_SHARD_AIM := -5
 SRAM_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_PIN_OFFSET := 3.0
 
@@ -110,12 +122,14 @@ MAX_HOLD_BUFFER_PCT := 7
 MAX_SLVT_PCT := 28
 
 # Hold repair at FF, and the setup slack that the repairs aim for. Hold at the global routes
-# takes only what misses there by over 35 ps: with release 1.1's settings the top's link inputs
-# got 230 ps of delay cells and sign-off missed by 164 ps, with these by 105 ps (run 621).
+# takes only what misses there by over 80 ps, since the global routes put the spine's tree some
+# 55 ps late at FF against the extracted wires: with release 1.1's settings the top's link inputs
+# got 230 ps of delay cells and sign-off missed by 164 ps (run 621), and with 35 ps seven delay
+# cells ahead of a purge output cost it 12 ps of setup at SS (run 625).
 HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 HOLD_SLACK_MARGIN := 10
 SETUP_SLACK_MARGIN := 15
-GRT_HOLD_SLACK_MARGIN := -35
+GRT_HOLD_SLACK_MARGIN := -80
 
 # routing
 MIN_ROUTING_LAYER := M2

@@ -58,10 +58,14 @@ set north_y [expr {([lindex [pin_xy [dict get $shard_pins u_shard0]] 1] + [linde
 
 # A node halfway north keeps the longest span short. On one wire of 170 um the north shards were
 # 20 ps later against the spine at FF than at SS, since a wire does not scale with the corner.
+# The north branch still carries some 27 ps of wire, so its two buffers have the higher threshold,
+# whose delay grows more from FF to SS, and the branch then scales with the corners as the
+# chains of the spine and the south shards do.
 set trunk {}
-foreach {name y} [list clk_trunk_0 [expr {$pin_y1 + 2}] clk_trunk_1 $south_y clk_trunk_2 $spine_y \
-  clk_trunk_3 [expr {($spine_y + $north_y) / 2}] clk_trunk_4 $north_y] {
-  lappend trunk [add_buffer $name $::env(TRUNK_BUFFER) $centre_x $y]
+foreach {name y master} [list clk_trunk_0 [expr {$pin_y1 + 2}] $::env(TRUNK_BUFFER) clk_trunk_1 $south_y $::env(TRUNK_BUFFER) \
+  clk_trunk_2 $spine_y $::env(TRUNK_BUFFER) clk_trunk_3 [expr {($spine_y + $north_y) / 2}] $::env(NORTH_TRUNK_BUFFER) \
+  clk_trunk_4 $north_y $::env(NORTH_TRUNK_BUFFER)] {
+  lappend trunk [add_buffer $name $master $centre_x $y]
 }
 [[lindex $trunk 0] findITerm A] connect $clock_net
 

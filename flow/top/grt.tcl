@@ -7,13 +7,14 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
 file mkdir $::env(BUILD)/reports
 global_route -congestion_report_file $::env(BUILD)/reports/grt_congestion.rpt -verbose
 
-# The routes move the trees' arrivals, so the balance is made again before the repair on the
-# global routes. The changed nets are then routed again. The global routes put the spine's tree
-# about 40 ps late, so hold repaired here can put delay cells ahead of shard pins and link ports
-# that the extracted wires don't need (run 621); GRT_HOLD_SLACK_MARGIN sets how much it takes.
+# The global routes put the spine's tree some 90 ps later than the extracted wires do, so the
+# balance is left as the tree's stage made it, and is made again on the extracted wires. Balanced
+# here, the spine moved 92 ps early and the repair left the paths into the shards 107 ps short
+# after routing. For the same reason hold repaired here can put delay cells ahead of shard pins and
+# link ports that the extracted wires don't need (run 621); GRT_HOLD_SLACK_MARGIN sets how much it
+# takes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-balance_clocks
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(GRT_HOLD_SLACK_MARGIN)
