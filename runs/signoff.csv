@@ -17,16 +17,16 @@ mmp_shard,wire_length_um,991367
 mmp_top,bench_fill_rate_pct,100
 mmp_top,bench_workload_end_ns,4232
 mmp_top,bench_workload_start_ns,2414
-mmp_top,cell_area_um2,8372.58
+mmp_top,cell_area_um2,8695.54
 mmp_top,core_area_um2,198281
 mmp_top,die_area_um2,198281
 mmp_top,excepted_endpoints,6152
 mmp_top,exceptions,16
-mmp_top,hold_slack_ns,0.004
+mmp_top,hold_slack_ns,0.006667
 mmp_top,max_delays_ns,0.909
 mmp_top,period_ns,0.909
-mmp_top,power_mw,642.806
-mmp_top,setup_slack_ns,0.005174
+mmp_top,power_mw,644.101
+mmp_top,setup_slack_ns,0.026583
 mmp_top,synth_cells,48289
 mmp_top,timed_endpoints,84440
-mmp_top,wire_length_um,843235
+mmp_top,wire_length_um,848366
