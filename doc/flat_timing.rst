@@ -66,7 +66,8 @@ is missing, the mode has no constraints file or a report cannot be read.
        within 30 ps of the spine registers' mean, taking each register's
        arrival midway between early and late
    * - slack
-     - no negative setup or hold slack, overall and on each group of paths
+     - at least 10 ps of setup and 5 ps of hold slack, the project's margins
+       over the specification's zero, overall and on each group of paths
        below, and each group holds at least one constrained path
 
 .. list-table::
@@ -97,73 +98,11 @@ paths. A missing SPEF and an unknown mode must fail too.
 Results
 -------
 
-Run of 2026-12-23 on the layouts of run 605 (top rebuilt from its power grid
-on with the denser grid over the shards, shard unchanged since run 600). It
-took 4 min 29 s for all eight sessions, beside other runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - offset, latest
-     - setup, all
-     - hold, all
-     - link setup / hold
-     - firm stream setup / hold
-     - firm purge setup / hold
-     - configuration setup / hold
-     - verdict and purge ports, setup
-   * - func, capture, bist
-     - SS
-     - +25.5
-     - 3.6
-     - 23.1
-     - 3.6 / 23.1
-     - 22.5 / 69.6
-     - 8.3 / 150.5
-     - 30.4 / 199.1
-     - 9.1
-   * - func, capture, bist
-     - FF
-     - +27.1
-     - 96.5
-     - 10.9
-     - 206.6 / 12.0
-     - 389.4 / 28.8
-     - 387.9 / 68.4
-     - 408.2 / 81.8
-     - 249.8
-   * - shift
-     - SS
-     - +25.5
-     - 622.2
-     - 23.1
-     - 9094.6 / 23.1
-     - 9113.5 / 69.6
-     - 9099.3 / 150.5
-     - 9121.4 / 199.1
-     - 9100.1
-   * - shift
-     - FF
-     - +27.1
-     - 742.0
-     - 10.9
-     - 9297.6 / 12.0
-     - 9480.4 / 28.8
-     - 9478.9 / 68.4
-     - 9499.2 / 81.8
-     - 9340.8
-
-Every run passed. The tightest path is a link input at SS (3.6 ps), and the
-latest shard port register is 2.9 ps inside the 30 ps offset at FF.
-
-Run of 2026-12-22 on the layouts of run 603 (top from commit 7f7ee0d,
-shard unchanged since run 600). Each session took about a minute with four
-threads on 510,000 cells (60,861 of the top's own and 112,359 in each
-shard). Offsets are in ps from the spine registers' mean (507.0 ps at SS,
-308.9 ps at FF). Slack is the worst in ps, and the total negative slack was
-0 in every group and run.
+Run of 2026-12-25 on the layouts of run 625 (the shard of run 623, the top
+rebuilt with the clock fit of run 625). It took 3 min 51 s for all eight
+sessions. Offsets are the earliest and latest port register of any shard in
+ps from the spine registers' mean (547.4 ps at SS, 351.5 ps at FF). Slack is
+the worst in ps.
 
 .. list-table::
    :header-rows: 1
@@ -177,61 +116,60 @@ shard). Offsets are in ps from the spine registers' mean (507.0 ps at SS,
      - firm stream setup / hold
      - firm purge setup / hold
      - configuration setup / hold
-     - verdict and purge ports, setup
+     - verdict and purge ports, setup / hold
    * - func, capture, bist
      - SS
-     - -9.8 to +25.4
-     - 8.4
-     - 23.8
-     - 10.3 / 23.8
-     - 22.8 / 84.4
-     - 11.8 / 143.1
-     - 27.6 / 195.1
-     - 10.3
+     - -22.1 to +17.1
+     - -10.2
+     - 13.7
+     - 31.9 / 13.7
+     - 23.3 / 61.8
+     - 57.1 / 123.6
+     - 43.6 / 169.4
+     - 149.3 / 75.2
    * - func, capture, bist
      - FF
-     - -4.3 to +25.6
-     - 98.3
-     - 7.0
-     - 200.9 / 7.0
-     - 401.3 / 38.0
-     - 392.1 / 62.1
-     - 405.2 / 85.1
-     - 238.3
+     - -25.1 to +10.9
+     - 123.9
+     - 10.2
+     - 201.2 / 11.1
+     - 397.9 / 10.4
+     - 421.9 / 38.0
+     - 405.6 / 94.9
+     - 311.6 / 16.3
    * - shift
      - SS
-     - -9.8 to +25.4
-     - 622.8
-     - 23.8
-     - 9101.3 / 23.8
-     - 9113.8 / 84.4
-     - 9102.8 / 143.1
-     - 9118.6 / 195.1
-     - 9101.3
+     - -22.1 to +17.1
+     - 600.7
+     - 13.7
+     - 9122.9 / 13.7
+     - 9114.3 / 61.8
+     - 9148.1 / 123.6
+     - 9134.6 / 169.4
+     - 9240.3 / 75.2
    * - shift
      - FF
-     - -4.3 to +25.6
-     - 743.8
-     - 7.0
-     - 9291.9 / 7.0
-     - 9492.3 / 38.0
-     - 9483.1 / 62.1
-     - 9496.2 / 85.1
-     - 9329.3
+     - -25.1 to +10.9
+     - 769.4
+     - 10.2
+     - 9292.2 / 11.1
+     - 9488.9 / 10.4
+     - 9512.9 / 38.0
+     - 9496.6 / 94.9
+     - 9402.6 / 16.3
 
-Every run passed. The three at-speed modes gave the same worst figures. The
-port registers of each shard spread by 18 to 30 ps, which is the shard's own
-skew, and their mean lies within 4 ps of the spine's mean at SS and within
-14 ps at FF, so the tree meets the offset with 4.4 ps to spare at the worst
-register. The tightest paths at SS are the verdict and purge outputs and
-the link inputs (10.3 ps) and the firm purge paths (11.8 ps), and the worst
-hold is on the link paths at FF (7.0 ps). The run of the layouts of commit
-4a200a4, before the fixes of run 601, gave 0.7 ps of setup and 10.1 ps of
-hold.
-
-With the shard clocks 150 ps late, the layouts of commit 4a200a4 gave offsets of
-+144.0 to +173.1 ps at FF, hold of -147.0 ps on the link paths, and -86.4,
--66.0 and -82.5 ps on the firm-stream, firm-purge and configuration paths.
+The shift runs pass. The func, capture and bist runs at SS fail on one
+check: setup over all paths is -10.2 ps, on seven of the scan outputs
+(``scan_out[0]`` to ``[3]`` and ``[8]`` to ``[10]``, -1.1 to -10.2 ps,
+total -32.3 ps), the
+paths from the north shards' output lockup latches to the south edge. Each
+latch opens at the falling edge, its arc from the shard's clock pin to
+``scan_out`` is 336 ps, and the top's route of about 320 um to the pin takes
+some 200 ps through seven repeaters, against the 100 ps that the top's
+constraints give these outputs outside shift. These paths carry data only in
+shift, where setup over all paths is +600.7 ps. Every other group meets the margins,
+and every port register lies within the 30 ps limit at both corners. The
+miss is listed under ``flat-timing`` in signoff/pending.
 
 The shards' internal hold was not compared with the shard's own sign-off.
 Both corners read the one set of extracted parasitics that the kit gives.

@@ -290,7 +290,7 @@ port budget counts from the mean clock arrival at the block's registers. A chip 
 meets a budget of this block must therefore be clocked at that mean, which is the insertion delay
 below after the edge at the block's port.
 
-.. list-table:: insertion delay on the routed top, extracted wires (run 603)
+.. list-table:: insertion delay on the routed top, extracted wires (run 625)
    :header-rows: 1
 
    * - clock
@@ -299,26 +299,26 @@ below after the edge at the block's port.
      - FF, range and mean (ps)
    * - ``clk``, spine registers
      - 8,696
-     - 489.2 to 542.7, mean 507.0
-     - 292.0 to 343.8, mean 308.9
+     - 529.9 to 576.4, mean 547.4
+     - 339.4 to 373.3, mean 351.5
    * - ``clk``, port registers of the four shards
-     -
-     - 496.3 to 502.1
-     - 310.4 to 322.1
+     - 17,876
+     - 525.3 to 564.5
+     - 326.4 to 362.4
    * - ``aclk``
      - 177
-     - 502.9 to 511.4, mean 505.3
-     - 300.4 to 310.5, mean 303.6
+     - 553.8 to 558.1, mean 556.0
+     - 350.3 to 354.6, mean 352.2
    * - ``tck``
-     - 774
-     - 240.0 to 247.4, mean 243.2
-     - 139.2 to 157.4, mean 143.4
+     - 777
+     - 260.5 to 267.5, mean 262.6
+     - 171.9 to 183.7, mean 174.5
 
 Arrivals are taken midway between the early and late arrival with the 5% derates. The shards'
-port registers are the shard pin's arrival plus the insertion delay of the shard's view (238.6 ps
-at SS, 152.8 ps at FF). The flat timing of the routed levels, with each shard as its own netlist and
-parasitics, puts them -9.8 to +25.4 ps from the spine's mean at SS and -4.3 to +25.6 ps at FF
-against a limit of 30 ps (:doc:`flat_timing`).
+port registers are from the flat timing of the routed levels, with each shard as its own netlist
+and parasitics: they lie -22.1 to +17.1 ps from the spine's mean at SS and -25.1 to +10.9 ps at FF,
+against a limit of 30 ps (:doc:`flat_timing`). The top centres them 5 ps ahead of the spine's mean,
+so that the shards' scan outputs, which leave half a cycle late, gain that much.
 
 The ``aclk`` tree is brought to the ``clk`` mean, so the two clocks must reach the block's ports
 with their rising edges aligned. Paths between them are timed as synchronous.
@@ -473,6 +473,10 @@ sign-off's BIST power configurations run this workload with ``tck`` at 20 ns.
 Sign-off status
 ---------------
 
+Release 1.2 is not signed off: flat timing across the levels, one of the project's own sign-off
+scripts, fails on seven scan outputs at SS outside shift (up to -10.2 ps, run 625, see
+:doc:`flat_timing`). The sign-off command's own verdicts on the delivered layouts are:
+
 .. list-table::
    :header-rows: 1
 
@@ -480,15 +484,20 @@ Sign-off status
      - last whole sign-off
      - verdict
    * - ``mmp_shard``
-     - run 610, ``make signoff`` from a clean checkout
-     - SIGNOFF PASS, 29 checks passed
+     - run 624, ``make signoff`` with the release bars from a clean checkout; the shard's layout
+       is unchanged since (DEF ``035e8958``)
+     - SIGNOFF PASS
    * - ``mmp_top``
-     - run 610, with the shard's GDS and its ``levels`` check judged on the
-       shard's pass of the same run
-     - SIGNOFF PASS, 30 checks passed
+     - run 625, with the release bars, on the top rebuilt with the clock fit, with the shard's
+       pass of run 624
+     - every check passed but ``record``, whose cell area and setup slack changed with the
+       layout and were then recorded anew
+   * - flat timing
+     - run 625
+     - FAIL: scan outputs -10.2 ps at SS; port registers -22.1 to +17.1 ps at SS and -25.1 to
+       +10.9 ps at FF against 30 ps
 
-Run 610 rebuilt both levels from the RTL and gave the same layouts as runs
-600 and 605, on which the release runs of run 608 passed.
+``make signoff`` from a clean checkout has not been run on the layouts of run 625.
 
 Other items stay open or rest on estimates:
 
@@ -497,8 +506,8 @@ Other items stay open or rest on estimates:
   Release 1.1's layouts were checked in all 441 shard windows and 1,559 top windows (runs 614,
   616 and 619).
 - The shard passes DRC with 78,407 markers in the 12 rules that stock blocks break too (run 604).
-- Top setup slack is +5.2 ps at SS and top hold slack +4.0 ps at FF in release 1.2 (run 624),
-  the smallest margins of the design (release 1.1: +1.2 ps setup, run 606).
+- Top hold slack is +6.7 ps at FF and top setup slack +26.6 ps at SS (run 625), the smallest
+  hold margin of the design (release 1.1: +1.2 ps setup, +5.6 ps hold).
 - The SRAMs have typical views only, so slack on paths into and out of them, and their power,
   are estimates.
 - The flat timing did not compare the shards' internal hold with the shard's own sign-off.
