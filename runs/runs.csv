@@ -37,4 +37,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,instances,com
 623-release-1.2-closure,mmp_top,slack,0.0116,0.0000,-0.0003,,,,,,,2026-12-25
 624-release-1.2-signoff,mmp_shard,release,0.0144,0.0000,0.0155,0,0,16138.3,95649,115334,9ece731,2026-12-25
 624-release-1.2-signoff,mmp_top,release,0.0052,0.0000,0.0040,0,0,8372.6,48275,57785,9ece731,2026-12-25
-625-shard-clock-fit,mmp_top,signoff,0.0266,0.0000,0.0067,0,0,8695.5,48275,60451,e29561e,2026-12-25
+625-shard-clock-fit,mmp_top,signoff,0.0266,0.0000,0.0067,0,0,8695.5,48275,60451,5d213a6,2026-12-25
