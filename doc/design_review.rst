@@ -295,7 +295,7 @@ layout work.
        logic and placement are not kept.
      - ``frozen`` of the shard's whole sign-off passed (run 622); an earlier
        build whose synthesis read the held constraints failed it with 436
-       moved pins (run 621). The top's has not been run.
+       moved pins (run 621). The top's passed on the layouts of run 625.
    * - R2
      - Rebuilding release 1.1 with main's make stops being release 1.1 once 1.2 changes a
        constraint, a stage script or the shard's views, all of which the stages hash, so the
@@ -311,9 +311,10 @@ layout work.
      - medium
      - Clusters are placed over all free rows, the edge strips included, before the port
        buffers exist.
-     - Spare-cell report at the top (run 622): the edge strips hold
-       clusters, but the reach fails at 86.4 um, since clusters in the
-       south spine were moved to the die edge. Open.
+     - Spare-cell report at the top: the edge strips hold clusters, but the
+       reach failed at 86.4 um in run 622, since clusters in the south spine
+       were moved to the die edge. With the clusters fixed before global
+       placement it passed at 25.8 um on the layouts of run 625.
    * - R4
      - Margins made ``[[goal]]`` items fail ``goals`` on a miss, and a pending row for them leaves
        the level open, so ``--release`` fails although the specification's bars are met.
@@ -322,8 +323,10 @@ layout work.
        ``scripts/margins.py`` on each level's slack figures. A miss after three attempts is listed
        under a key of the project's own.
      - ``scripts/margins.py`` fails on release 1.1's top (+1.2 ps, its
-       self-test). Neither check has run on the 1.2 layouts, whose top misses
-       the specification's bar itself (run 621).
+       self-test), and passed on the 1.2 layouts (shard +14.4 ps and +15.5 ps,
+       run 624; top +26.6 ps and +6.7 ps, run 625). Flat timing's bars hold on
+       every group of run 625's layouts but the scan outputs, listed under
+       ``flat-timing``.
    * - R5
      - Full DRC coverage asked of the shard alone leaves the top windows outside and across the
        shards unchecked, where the top's own cells, spares and abutments are. Draws on a layout
