@@ -168,6 +168,14 @@ better route (worst of ``scan_out[0]``, ``[1]``, ``[8]`` and ``[10]``; run
        first at the shard's pin, with and without M6 and M7; or by eight
      - -19.5 to -34.9 ps; -52.1 to -70.5 ps
 
+The sign-off's own output check passes the same seven paths with +39.9 to
++51.4 ps (``timing/func/SS/sta.tsv``). It counts the budget from the
+reference register's arrival midway between early and late (547.7 ps),
+where the flow's timing and flat timing take the early arrival of their
+reference register (510.5 ps on the shard's views) and remove 12.5 ps of
+pessimism. That accounts for about half of
+the 49 ps between the two; the rest was not traced.
+
 The top's route is near what its repeaters can do (22 to 34 ps a stage of
 about 50 um at SS). Clocking the shards ahead of the spine gained 8 ps, and
 the 30 ps limit leaves no more at FF, where the earliest port register is at
