@@ -253,6 +253,23 @@ of both netlists, floorplan, spares, and the clock report's port-register
 windows), equivalence of both levels' synthesized and final netlists and the
 four-state reset passed.
 
+CI
+--
+
+A CI trial on a clean clone of commit ``bd5877a``, which holds the clock fit,
+with an empty ``HOME``, passed in 2,111 s:
+
+.. code-block:: text
+
+   unit passed from 00:21:19, 107 s
+   flow-shard passed from 00:21:19, 446 s
+   release-shard passed from 00:21:19, 464 s
+   flow-top passed from 00:29:03, 679 s
+   routed-shard passed from 00:28:45, 1457 s
+   function passed from 00:21:19, 1529 s
+   routed-top passed from 00:40:22, 966 s
+   ci: passed in 2111 s
+
 Not run
 -------
 
