@@ -2,8 +2,8 @@ Flat timing
 ===========
 
 The top places four copies of the hardened shard, and its clock tree is
-built to the shard's insertion delay as the shard's timing views give it at
-SS and FF. The top's own timing reads the shards by those views, so it
+fitted to the clock latency of the shard's port registers as the shard's
+views stage gives it at SS and FF. The top's own timing reads the shards by those views, so it
 cannot show whether the shards' port registers really lie within 30 ps of
 the spine registers' mean, or what the link paths see on the real wires.
 ``scripts/flat_timing.tcl`` times the routed top with each shard as the

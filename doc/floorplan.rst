@@ -414,8 +414,8 @@ Clocking
 Each level has one core clock tree from its ``clk`` pin. The shard's is built by the router's tree
 builder over the whole shard. The top's is a hand-placed trunk with a tap for each shard and one
 for the spine, and the builder makes the tree under the spine tap and the ``aclk`` and ``tck``
-trees. The top's trunk is built to the shard's insertion delay, so that the shards' port registers
-are clocked with the spine's. Both levels hang the SRAM clock pins on the register tree. The trees
+trees. The top's trunk is fitted to the clock latency of the shards' port registers, so that they
+are clocked with the spine's registers. Both levels hang the SRAM clock pins on the register tree. The trees
 aim at 30 ps of skew and 60 ps of slew at the registers, with the wires estimated on M5 and routed
 on M4 up to the level's top routing layer.
 
@@ -449,49 +449,68 @@ Top trunk
 ~~~~~~~~~
 
 The trunk is five ``BUFx16f`` buffers on the spine's centre line (x 237.8 um), from the ``clk`` pin
-up to the height of the north shards' clock pins. Its nodes stand at the pin (y 2.16 um), at the
-south shards' clock pins (105.30 um), at the mean height of the spine's registers (142.83 um),
-halfway north (218.70 um) and at the north shards' clock pins (311.58 um). The node halfway north
-keeps the longest span short. On one wire of 170 um the north shards came 20 ps later against the
-spine at FF than at SS, because a wire does not scale with the corner. Each shard's clock pin has a
-``BUFx12`` tap 3 um from it, fed from the node at its height. The spine's registers and clock gates
-hang on one ``BUFx16f`` tap at the third node, under which the builder makes a tree of 281 buffers
-over 8,700 sinks, three levels deep. The builder also makes the ``aclk`` tree (18 buffers, 178
-sinks) and the ``tck`` tree (36 buffers, 776 sinks).
+up to the height of the north shards' clock pins. Its nodes stand at the pin, at the south shards'
+clock pins (y 105.32 um), at the mean height of the spine's registers (161.42 um), halfway north
+and at the north shards' clock pins (311.63 um). The node halfway north keeps the longest span
+short. The north branch still carries some 27 ps of wire, whose delay is the same at both corners,
+so its two buffers are RVT, whose delay grows more from FF to SS, and the branch then scales with
+the corners as the SLVT balance chains of the spine and the south shards do. Each shard's clock pin
+has a tap 3 um from it, fed from the node at its height. The spine's registers and clock gates hang
+on one ``BUFx16f`` tap at the third node, under which the builder makes a tree of 205 buffers over
+8,700 sinks. The builder also makes the ``aclk`` tree (11 buffers, 178 sinks) and the ``tck`` tree
+(45 buffers, 779 sinks).
 
-The shard's port registers sit one shard insertion delay behind its clock pin. The flow reads that
-delay from each corner's view, as the midpoint of the clock pin's minimum and maximum tree paths
-at the pin's slew, and lengthens chains of ``BUFx4`` buffers ahead of the spine tap, ahead of each
-shard tap and ahead of the ``aclk`` root until each group meets the spine registers' mean arrival,
-taking the chain length that leaves the smaller of the two corners' offsets. The balance is made
-after the tree, again on the global routes, and a third time on the extracted wires before the
-routed repair, with only the balance buffers free to move.
+A shard's port registers spread over some 35 ps, from 5 ps before to 31 ps after the insertion
+delay of the shard's view at SS. The shard's views stage therefore writes the earliest and latest
+clock latency of its port registers at each corner, and the top fits each shard's window of port
+registers, not its insertion delay, to the spine registers' mean arrival:
 
-.. list-table:: chains and offsets on the routed top (run 603)
+#. The spine tap gets ``BUFx4`` SLVT buffers ahead of it until the middle of every shard's window
+   lies at or before the aim, 5 ps ahead of the spine's mean, at SS and FF, and then loses them
+   again as long as that holds.
+#. Each shard tap gets the chain of ``BUFx4`` SLVT that brings the shard's view insertion delay to
+   the spine's mean, taking the length that leaves the smaller of the two corners' offsets.
+#. Each shard tap then tries its chain as it stands, one buffer shorter and one longer, each with
+   24 tap buffers (``BUFx4`` to ``BUFx24`` in SLVT, LVT and RVT), and keeps the one whose window
+   lies within the 30 ps limit less 1 ps at both corners with its middle nearest the aim.
+#. The ``aclk`` root gets a chain that brings the ``aclk`` registers to the spine's mean.
+
+The aim ahead of the mean gives the north shards' scan outputs, which leave half a cycle late and
+cross the die to the south edge, what the links into the shards can spare. The balance is made
+after the tree and again on the extracted wires before the routed repair, with only the balance
+buffers and the taps free to move. It is not made on the global routes, which put the spine's tree
+about 90 ps late.
+
+.. list-table:: chains and port registers on the routed top (run 625)
    :header-rows: 1
 
    * - group
-     - ``BUFx4`` ahead of its tap or root
-     - offset from the spine registers' mean, SS / FF (ps)
+     - ``BUFx4`` SLVT ahead of its tap or root
+     - tap
+     - port registers from the spine registers' mean, SS / FF (ps)
    * - spine registers
-     - 8
-     - mean 507.0 / 308.9 ps after the ``clk`` pin
+     - 9
+     - ``BUFx16f`` LVT
+     - mean 547.4 / 351.5 ps after the ``clk`` pin
    * - ``u_shard0``, ``u_shard2`` (north)
      - 1 each
-     - -10.1 / +13.2, -10.7 / +12.7
-   * - ``u_shard1``, ``u_shard3`` (south)
-     - 6 each
-     - -4.8 / +3.5, -8.1 / +1.5
+     - ``BUFx24`` RVT
+     - -21.6 to +13.7 / -23.2 to +10.4, -20.7 to +14.6 / -22.7 to +10.9
+   * - ``u_shard1`` (south)
+     - 8
+     - ``BUFx24`` LVT
+     - -22.1 to +13.1 / -23.3 to +10.2
+   * - ``u_shard3`` (south)
+     - 8
+     - ``BUFx4`` RVT
+     - -18.2 to +17.1 / -25.1 to +8.5
    * - ``aclk`` registers
-     - 14
-     - -1.7 / -5.3
+     - 23
+     - the tree's root
+     - mean +8.6 / +0.7
 
-The north shards' offsets differ by about 23 ps between SS and FF and the south shards' by about
-8 ps, because more of the north shards' path is wire, which does not scale with the corner, so no
-chain length brings both corners to zero. The flat timing, with each shard as its own netlist and
-parasitics, puts every port register of the four shards within +25.5 ps of the spine's mean at SS
-and +27.1 ps at FF on the layout of run 605 (+25.4 and +25.6 ps in run 603), against the limit of
-30 ps (:doc:`flat_timing`).
+The port registers' figures are those of flat timing, with each shard as its own netlist and
+parasitics (:doc:`flat_timing`).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
