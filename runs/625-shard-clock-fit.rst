@@ -207,8 +207,18 @@ min), with the shard's pass of run 624:
    SIGNOFF FAIL mmp_top (not signed off): 30 passed; failed: record
 
 ``--only placement,routing,power,slack --record`` then wrote the new
-figures (13 min). ``scripts/margins.py`` on both levels' reports passed, so
-``top-margins`` leaves signoff/pending.
+figures (13 min), and a second whole run with the release bars passed (67
+min):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmp_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``scripts/margins.py`` on both levels' reports passed, so ``top-margins``
+leaves signoff/pending.
 
 .. list-table::
    :header-rows: 1
